@@ -83,11 +83,11 @@ proc ::cell_nets {inst direction} {
   return $nets
 }
 
-# Add buffers and inverters that the flow made for the switched domain to its group, so that
-# they stand inside and take VDD_AV1: those put in u_av1's hierarchy, those that u_av1 drives,
-# and clock buffers that drive only u_av1. A data buffer on a net into u_av1 stays outside on
-# VDD. Cells of the netlist keep their place. Repeat until nothing changes, since chains join
-# one cell at a time.
+# Add the cells that the flow made for the switched domain to its group, so that they stand
+# inside and take VDD_AV1: cells put in u_av1's hierarchy, gate clones driven and loaded only by
+# u_av1, buffers and inverters that u_av1 drives, and clock buffers that drive only u_av1. A data
+# buffer on a net into u_av1 stays outside on VDD. Cells of the netlist keep their place. Repeat
+# until nothing changes, since chains join one cell at a time.
 proc ::fence_join {} {
   set block [ord::get_db_block]
   set group [av1_group]
@@ -96,18 +96,20 @@ proc ::fence_join {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst getSourceType] in {NONE NETLIST} || [[$inst getMaster] isBlock]
-          || ![buffer_master [$inst getMaster]]} {
+      if {[$inst getGroup] ne "NULL" || [$inst getSourceType] in {NONE NETLIST} || [[$inst getMaster] isBlock]} {
         continue
       }
-      set inside_driver 0
+      set inputs 0
+      set inside_drivers 0
       foreach net [cell_nets $inst in] {
+        incr inputs
         foreach iterm [$net getITerms] {
           if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq $group} {
-            set inside_driver 1
+            incr inside_drivers
           }
         }
       }
+      set inside_driver [expr {$inside_drivers > 0}]
       set loads 0
       set inside_loads 0
       set clock 0
@@ -127,14 +129,16 @@ proc ::fence_join {} {
           }
         }
       }
-      if {[av1_cell $inst] || $inside_driver || ($clock && $loads > 0 && $inside_loads == $loads)} {
+      set buffer [buffer_master [$inst getMaster]]
+      set internal [expr {$inputs > 0 && $inside_drivers == $inputs && $loads > 0 && $inside_loads == $loads}]
+      if {[av1_cell $inst] || $internal || ($buffer && ($inside_driver || ($clock && $loads > 0 && $inside_loads == $loads)))} {
         $group addInst $inst
         incr joined
         set changed 1
       }
     }
   }
-  puts "fence: $joined buffers joined PD_AV1, [llength [$group getInsts]] cells in the group"
+  puts "fence: $joined cells joined PD_AV1, [llength [$group getInsts]] cells in the group"
   return $joined
 }
 
@@ -150,8 +154,9 @@ proc ::physical_only {inst} {
 
 # Connect every supply pin by script: cells of the group, the memories of u_av1, and taps, fill
 # and decap inside the fence, to VDD_AV1; all others to VDD; VSS everywhere. With fence 0,
-# every power pin goes to VDD. Rules with -region leave the region's
-# cells on the first rule's net, so no rule is kept for a later global_connect to apply.
+# every power pin goes to VDD. Rules with -region leave the region's cells on the first rule's
+# net, so no rule is kept for a later global_connect to apply. A dont_touch cell is released
+# while its supplies are connected.
 proc ::connect_rails {{fence 1}} {
   set block [ord::get_db_block]
   set group [av1_group]
@@ -175,6 +180,8 @@ proc ::connect_rails {{fence 1}} {
     }
     set power [expr {$inside ? "VDD_AV1" : "VDD"}]
     set used {}
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       switch [[$iterm getMTerm] getSigType] {
         POWER { set name $power }
@@ -184,6 +191,7 @@ proc ::connect_rails {{fence 1}} {
       $iterm connect [dict get $nets $name]
       dict set used $name 1
     }
+    $inst setDoNotTouch $held
     foreach name [dict keys $used] {
       dict incr counts $name
     }
@@ -225,6 +233,65 @@ proc ::fence_evict {} {
   }
   if {$moved} {
     puts [format "fence: %d cells of the VDD domain moved out of the fence, %.1f um on average" $moved [expr {$distance / $moved}]]
+  }
+  return $moved
+}
+
+# Move the group's cells that stand outside the fence or on a memory's halo to the nearest edge
+# of that halo inside the fence. Repair puts buffers along their nets, and some land on the
+# memories; the legalizer's search from there is slow and may fail.
+proc ::fence_admit {} {
+  set block [ord::get_db_block]
+  set group [av1_group]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(2.0 * $dbu)}]
+  lassign [av1_box] x0 y0 x1 y1
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  set distance 0.0
+  foreach inst [$group getInsts] {
+    if {[$inst isFixed] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set height [$box getDY]
+    set x [expr {min(max([$box xMin], $x0), $x1 - $width)}]
+    set y [expr {min(max([$box yMin], $y0), $y1 - $height)}]
+    foreach keepout $keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$x + $width <= $kx0 || $x >= $kx1 || $y + $height <= $ky0 || $y >= $ky1} {
+        continue
+      }
+      set options {}
+      foreach {new_x new_y} [list [expr {$kx0 - $width}] $y $kx1 $y $x [expr {$ky0 - $height}] $x $ky1] {
+        if {$new_x >= $x0 && $new_x + $width <= $x1 && $new_y >= $y0 && $new_y + $height <= $y1} {
+          lappend options [list [expr {abs($new_x - $x) + abs($new_y - $y)}] $new_x $new_y]
+        }
+      }
+      if {[llength $options]} {
+        lassign [lindex [lsort -integer -index 0 $options] 0] step x y
+      }
+      break
+    }
+    set dx [expr {$x - [$box xMin]}]
+    set dy [expr {$y - [$box yMin]}]
+    if {$dx != 0 || $dy != 0} {
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation [expr {$old_x + $dx}] [expr {$old_y + $dy}]
+      incr moved
+      set distance [expr {$distance + (abs($dx) + abs($dy)) / double($dbu)}]
+    }
+  }
+  if {$moved} {
+    puts [format "fence: %d cells of the group moved into the fence's free rows, %.1f um on average" $moved [expr {$distance / $moved}]]
   }
   return $moved
 }

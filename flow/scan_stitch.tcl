@@ -178,8 +178,12 @@ dict for {chain members} $order {
   }
   foreach iterm [$tie_net getITerms] {
     if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $previous
+      $load setDoNotTouch $held
     }
   }
   foreach bterm [$tie_net getBTerms] {

@@ -412,13 +412,22 @@ def main():
             if net is None:
                 trail_ok = False
                 break
-            next_flops = [i.getInst() for i in net.getITerms() if i.getMTerm().getName() == "SI" and i.getInst().getMaster().getName().startswith("SDFH")]
-            buffers = [i.getInst() for i in net.getITerms() if i.isInputSignal() and is_buffer(i.getInst().getMaster())]
+            # Follow the net through the buffers that repair put on it to the next scan input
+            next_flops = []
+            frontier = [net]
+            for _ in range(16):
+                following = []
+                for item in frontier:
+                    for iterm in item.getITerms():
+                        inst = iterm.getInst()
+                        if iterm.getMTerm().getName() == "SI" and inst.getMaster().getName().startswith("SDFH"):
+                            next_flops.append(inst)
+                        elif iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
+                            following.extend(signal_nets(inst, False))
+                frontier = following
             if len(next_flops) == 1:
                 members.append(next_flops[0])
                 net = next_flops[0].findITerm("QN").getNet()
-            elif not next_flops and len(buffers) == 1 and not members:
-                net = signal_nets(buffers[0], False)[0]
             else:
                 break
         # The chain's end reaches scan_out through buffers and clamps only

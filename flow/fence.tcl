@@ -68,6 +68,17 @@ proc ::buffer_master {master} {
   return [expr {[$cell is_buffer] || [$cell is_inverter]}]
 }
 
+# Test whether a cell drives nothing, as the clock tree's dummy loads do. Such a load follows
+# its driver into the group and is not counted among the driver's loads.
+proc ::dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return [expr {![[$inst getMaster] isBlock]}]
+}
+
 # Return the signal nets on a cell's inputs and outputs
 proc ::cell_nets {inst direction} {
   set nets {}
@@ -121,7 +132,7 @@ proc ::fence_join {} {
           incr loads
         }
         foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {
+          if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
             incr loads
             if {[[$iterm getInst] getGroup] eq $group} {
               incr inside_loads
@@ -219,7 +230,7 @@ proc ::fence_evict {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+    if {$x < $x0 || $x >= $x1 || $y < $y0} {
       continue
     }
     set options [list \

@@ -57,11 +57,13 @@ the combinational context read address, and one group follows each cycle.
 ======  ===========================================================  ==================================
 Edge    BAC path (H.264, HEVC, AVS2)                                  AV1 path
 ======  ===========================================================  ==================================
-E0      word accepted into the input register                         dispatch register loads the word
-                                                                      from ``se_data`` when the input
-                                                                      stage is empty and the coder's
-                                                                      clock runs
-E1      decode register                                               dispatch at the latest; CDF read
+E0      word accepted into the input register                         word accepted into the input
+                                                                      register; the coder takes the
+                                                                      command when the input stage is
+                                                                      empty and the coder's clock runs
+E1      decode register                                               dispatch at the latest; CDF read;
+                                                                      dispatch register loads the word
+                                                                      from the input register
 E2      word register                                                 bounds registered
 E3      first group registered; context word read                     u and v products, adapted CDF
 E4      next state and rLPS candidates registered                     (one edge later if dispatched
@@ -72,9 +74,9 @@ E6, E7  bypass addend, low update, packer entry                       packer ent
 ======  ===========================================================  ==================================
 
 The range update of a word's first group is therefore at E0+5 at the latest.
-For the BAC the first group must be registered by E0+3, and for AV1 the
-dispatch register must load the word by E0+1. ``ec_lane`` holds an assertion
-on both. ``se_ready`` comes from a flop that steps the three-register path over
+For the BAC the first group must be registered by E0+3, and for AV1 the coder
+must take the command by E0+1. ``ec_lane`` holds an assertion on both.
+``se_ready`` comes from a flop that steps the three-register path over
 the next two edges with the group counts it already knows, so a word is
 accepted only if it will meet E0+3. A Golomb-type word (EGK, or UEGK and REM
 with a suffix) has a known group count only in the word register, so a word
@@ -143,6 +145,23 @@ sees ``pk_room`` low starts no new group, symbol, bit or dump chunk; at most 16
 entries may reach the FIFO after ``pk_room`` falls. In AV1 format the lane
 takes entries from the AV1 coder, otherwise from ``ec_bac``.
 
+The FIFO head passes two registers before the carry resolution: the head
+register, loaded from the FIFO with no logic after the read, and the decode
+register, which holds the entry's literal bits, trailing ones and carry. The
+read pointer is one-hot, so that each of its 32 flops selects only the 23 bits
+of its own entry. Neither register counts towards the FIFO's free entries.
+
+=====================  ==========================================================
+Stage                  Contents
+=====================  ==========================================================
+FIFO                   32 entries, ``used`` and ``pk_room``
+head register          count, value and flush of the oldest entry
+decode register        literal bits aligned to bit 15, their length, trailing
+                       ones, carry, flush
+carry resolution       leading bit and run of unresolved ones
+segment, chunk, word   up to 64 bits, then the 64-bit output word
+=====================  ==========================================================
+
 AV1 coder interface (ec_lane to ec_av1_domain, through ec_av1_iso)
 ------------------------------------------------------------------
 
@@ -152,7 +171,8 @@ Lane to domain (not clamped):
 Signal            Bits   Meaning
 ================  =====  =================================================================
 av1_cmd_valid     1      an AV1 command (SYM, RAW, TERM, CDF_LOAD, CDF_ADDR, CDF_DUMP)
-av1_cmd           40     the command word
+av1_cmd           40     the command word, from the input stage's holding register, valid
+                         in the cycle after the edge at which the coder takes it
 av1_room          1      ``pk_room`` of the lane's packer
 ================  =====  =================================================================
 
@@ -162,7 +182,7 @@ Domain to lane (each bit registered in the domain, then clamped to 0 while
 ================  =====  =================================================================
 Signal            Bits   Meaning
 ================  =====  =================================================================
-av1_cmd_ready     1      the dispatch register loads ``av1_cmd`` at the next edge if
+av1_cmd_ready     1      the coder takes the command at the next edge if
                          ``av1_cmd_valid``; it is 0 during reset
 av1_pk_valid      1      packer entry
 av1_pk_count      5
@@ -171,15 +191,29 @@ av1_pk_flush      1
 av1_busy          1      a command is in flight in the coder
 ================  =====  =================================================================
 
-The lane drives ``av1_cmd_valid`` and ``av1_cmd`` from the head of its input
-stage, or from ``se_data`` when the input stage is empty and the word is being
-accepted in the same cycle. A SYM reads the CDF store on the edge after
-dispatch. The coder reads on even slots and writes back on odd slots; the first
-command after an idle cycle sets the slot phase, so an idle coder takes a
-command at once. Symbols follow each other every two cycles. The dispatch
-register is on the lane's gated ``clk_av1``. When that gate is closed, the
-enable flop loads on the acceptance edge E0, the gate passes E1, and the word
-is dispatched from the input stage at E1, so its range update is at E5.
+The lane drives ``av1_cmd_valid`` from its input stage, or from ``se_valid``
+and the class bits of ``se_data`` when the input stage is empty and the word
+is being accepted in the same cycle. The holding register loads every accepted
+word, so a word that the coder takes on its acceptance edge is in the holding
+register for the next cycle as well. ``av1_cmd`` always comes from the holding
+register, so ``av1_cmd_valid`` is the only path from the ``se_`` pins into the
+AV1 region. The coder works from ``av1_cmd`` in the first fetch cycle after
+dispatch and loads its own dispatch register at the end of it. A SYM reads the
+CDF store on the edge after dispatch. In that fetch cycle the coder also
+registers one-hot selects of the CDF lanes that hold the two bounds and the
+counter, so that the word read at the end of the fetch passes only AND-OR
+selects on its way to the bound registers. The store's address and chip
+enable come from the command in the first fetch and from the dump's own
+address register in later ones.
+
+The coder reads on even slots and writes back on odd slots; the first command
+after an idle cycle sets the slot phase, so an idle coder takes a command at
+once. Symbols follow each other every two cycles. The coder is on the lane's
+gated ``clk_av1``. When that gate is closed, the enable flop loads on the
+acceptance edge E0, the gate passes E1, and the word is dispatched from the
+input stage at E1, so its range update is at E5. No word is accepted on the
+edge at which the holding register dispatches, so the holding register keeps
+the word through the coder's first fetch in this case too.
 
 Context store copies
 --------------------

@@ -24,14 +24,36 @@ module ec_av1_coder (
   // hold the command in the dispatch register
 
   stage_t      state;
+  stage_t      state_hold;
   stage_t      state_next;
   logic [39:0] disp_cmd;
   logic [9:0]  disp_index;
   logic [3:0]  disp_entry;
   logic        room_q;
   logic        accept;
+  logic        cmd_fresh;
+  logic [39:0] fetch_cmd;
 
   assign accept = cmd_valid & cmd_ready;
+
+  // The lane sends the word from its holding register in the cycle after the
+  // handshake. The first fetch works from that copy, and the dispatch
+  // register takes it at the end of the first fetch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_fresh <= 1'b0;
+    end else begin
+      cmd_fresh <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_fresh) begin
+      disp_cmd <= cmd;
+    end
+  end
+
+  assign fetch_cmd = cmd_fresh ? cmd : disp_cmd;
 
   // decode the command class
   logic is_sym;
@@ -40,6 +62,9 @@ module ec_av1_coder (
   logic is_load;
   logic is_dump;
   logic is_addr;
+  logic fetch_sym;
+  logic fetch_raw;
+  logic fetch_dump;
 
   assign is_sym = disp_cmd[39:38] == 2'b01;
   assign is_raw = disp_cmd[39:36] == 4'b1000;
@@ -47,6 +72,9 @@ module ec_av1_coder (
   assign is_load = disp_cmd[39:36] == 4'b1101;
   assign is_dump = disp_cmd[39:36] == 4'b1110;
   assign is_addr = disp_cmd[39:36] == 4'b1111;
+  assign fetch_sym = fetch_cmd[39:38] == 2'b01;
+  assign fetch_raw = fetch_cmd[39:36] == 4'b1000;
+  assign fetch_dump = fetch_cmd[39:36] == 4'b1110;
 
   // split the fields
   logic [8:0]  sym_word;
@@ -59,7 +87,6 @@ module ec_av1_coder (
   logic [15:0] raw_bins;
   logic [2:0]  load_chunk;
   logic [31:0] load_data;
-  logic [8:0]  dump_first;
   logic [9:0]  dump_words;
 
   assign sym_word = disp_cmd[37:29];
@@ -72,11 +99,11 @@ module ec_av1_coder (
   assign raw_bins = disp_cmd[15:0];
   assign load_chunk = disp_cmd[34:32];
   assign load_data = disp_cmd[31:0];
-  assign dump_first = disp_cmd[8:0];
   assign dump_words = disp_cmd[18:9];
 
   // track multi-cycle commands
   logic raw_bit_last;
+  logic fetch_raw_more;
   logic dump_word_last;
   logic entry_last;
   logic fetch_go;
@@ -85,47 +112,53 @@ module ec_av1_coder (
   logic dump_done;
 
   assign raw_bit_last = disp_index[3:0] == raw_last;
+  assign fetch_raw_more = fetch_raw & (disp_index[3:0] != fetch_cmd[35:32]);
   assign dump_word_last = disp_index == dump_words - 10'd1;
   assign entry_last = disp_entry == 4'hF;
 
   // Only later RAW bits wait for room here, because the first bit and every
   // other command were admitted by cmd_ready, which already saw room.
-  assign fetch_go = (state == FETCH) & ~(is_raw & (disp_index != 10'd0) & ~room_q);
+  assign fetch_go = (state == FETCH) & ~(fetch_raw & (disp_index != 10'd0) & ~room_q);
   assign select_final = (state == SELECT) & ~is_dump & ~(is_raw & ~raw_bit_last);
   assign emit_go = (state == EMIT) & room_q;
   assign dump_done = emit_go & entry_last & dump_word_last;
 
+  // next stage without a new command, which overrides it
   always_comb begin
-    state_next = state;
+    state_hold = state;
+    case (state)
+      FETCH: begin
+        if (fetch_go) begin
+          state_hold = SELECT;
+        end
+      end
+      SELECT: begin
+        if (is_dump) begin
+          state_hold = EMIT;
+        end else if (is_raw & ~raw_bit_last) begin
+          state_hold = FETCH;
+        end else begin
+          state_hold = IDLE;
+        end
+      end
+      EMIT: begin
+        if (emit_go & entry_last & dump_word_last) begin
+          state_hold = IDLE;
+        end else if (emit_go & entry_last) begin
+          state_hold = FETCH;
+        end
+      end
+      default: begin
+        state_hold = IDLE;
+      end
+    endcase
+  end
+
+  always_comb begin
     if (accept) begin
       state_next = FETCH;
     end else begin
-      case (state)
-        FETCH: begin
-          if (fetch_go) begin
-            state_next = SELECT;
-          end
-        end
-        SELECT: begin
-          if (is_dump) begin
-            state_next = EMIT;
-          end else if (is_raw & ~raw_bit_last) begin
-            state_next = FETCH;
-          end else begin
-            state_next = IDLE;
-          end
-        end
-        EMIT: begin
-          if (emit_go & entry_last & dump_word_last) begin
-            state_next = IDLE;
-          end else if (emit_go & entry_last) begin
-            state_next = FETCH;
-          end
-        end
-        default: begin
-          state_next = IDLE;
-        end
-      endcase
+      state_next = state_hold;
     end
   end
 
@@ -134,7 +167,7 @@ module ec_av1_coder (
   // last operation of its command.
   logic ready_next;
 
-  assign ready_next = room_q & ~accept & ((state_next == IDLE) | (fetch_go & ~is_dump & ~(is_raw & ~raw_bit_last)));
+  assign ready_next = room_q & ~accept & ((state_hold == IDLE) | (fetch_go & ~fetch_dump & ~fetch_raw_more));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,12 +178,6 @@ module ec_av1_coder (
       state <= state_next;
       room_q <= room;
       cmd_ready <= ready_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      disp_cmd <= cmd;
     end
   end
 
@@ -181,7 +208,7 @@ module ec_av1_coder (
   logic [15:6]  s2_fl;
   logic [14:6]  s2_fh;
   logic [3:0]   s2_gap;
-  logic [1:0]   s2_rate;
+  logic [31:0]  s2_rate;
   logic [15:0]  s2_up;
   logic [15:0]  s2_down;
   logic [15:0]  s2_count;
@@ -199,12 +226,12 @@ module ec_av1_coder (
 
   logic         read_req;
   logic [8:0]   read_addr;
+  logic [8:0]   dump_addr;
   logic         sram_write;
   logic [8:0]   sram_addr;
   logic [1:0]   sram_ce;
   logic [255:0] rd_data [2];
-  logic         rd_bank_q;
-  logic         fwd_hit_q;
+  logic [2:0]   source_q;
 
   logic         wb_valid;
   logic         wb_pending;
@@ -215,16 +242,38 @@ module ec_av1_coder (
   logic [8:0]   wb_addr_next;
   logic         wb_pending_next;
 
-  // Reads take the edge that ends a fetch cycle. The write-back register
-  // writes at the next edge without a read, which comes before it can be
-  // loaded again, because operations that read or write take two cycles in
-  // the dispatch register.
-  assign read_req = (state == FETCH) & (is_sym | is_dump);
-  assign read_addr = is_dump ? dump_first + disp_index[8:0] : sym_word;
+  // Reads take the edge that ends a fetch cycle. A symbol reads only in its
+  // first fetch, and a dump in its first from the command and later from its
+  // own address register. The write-back register writes at the next edge
+  // without a read, which comes before it can be loaded again, because
+  // operations that read or write take two cycles in the dispatch register.
+  logic         cmd_reads;
+  logic         dump_refetch;
+
+  assign cmd_reads = (cmd[39:38] == 2'b01) | (cmd[39:36] == 4'b1110);
+  assign read_req = (cmd_fresh & cmd_reads) | dump_refetch;
+  assign read_addr = ~cmd_fresh ? dump_addr : ((cmd[39:36] == 4'b1110) ? cmd[8:0] : cmd[37:29]);
   assign sram_write = wb_pending & ~read_req;
   assign sram_addr = read_req ? read_addr : wb_addr;
   assign sram_ce[0] = (read_req | sram_write) & ~sram_addr[8];
   assign sram_ce[1] = (read_req | sram_write) & sram_addr[8];
+
+  // flag the later fetches of a dump one cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dump_refetch <= 1'b0;
+    end else begin
+      dump_refetch <= ~accept & (state_hold == FETCH) & is_dump;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_fresh) begin
+      dump_addr <= cmd[8:0];
+    end else if (emit_go & entry_last) begin
+      dump_addr <= dump_addr + 9'd1;
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     ec_cdf_sram u_cdf (
@@ -237,15 +286,53 @@ module ec_av1_coder (
     );
   end
 
-  // pick the read or forwarded word
+  // Pick the lanes of the symbol in the fetch cycle, so that the word read
+  // at its end passes only AND-OR selects with registered controls
+
+  logic [3:0]   fetch_symbol;
+  logic [3:0]   fetch_last;
+  logic [1:0]   fetch_class;
+  logic [3:0]   fetch_base;
+  logic [3:0]   fetch_mask;
+  logic [15:0]  fetch_bins;
+  logic         fetch_raw_bit;
+  logic [15:0]  fl_select;
+  logic [15:0]  fh_select;
+  logic [15:0]  count_select;
+  logic         fl_top;
+  logic         fl_half;
+  logic         fh_half;
+
+  assign fetch_symbol = fetch_cmd[19:16];
+  assign fetch_last = fetch_cmd[23:20];
+  assign fetch_class = fetch_cmd[25:24];
+  assign fetch_mask = (4'd2 << fetch_class) - 4'd1;
+  assign fetch_base = 4'({fetch_cmd[28:26], 1'b0} << fetch_class);
+  assign fetch_bins = fetch_cmd[15:0];
+  assign fetch_raw_bit = fetch_bins[fetch_cmd[35:32] - disp_index[3:0]];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 16; j++) begin
+      fl_select[j] <= fetch_sym & (fetch_symbol != 4'd0) & (4'(j) == fetch_base + fetch_symbol - 4'd1);
+      fh_select[j] <= fetch_sym & (fetch_symbol != fetch_last) & (4'(j) == fetch_base + fetch_symbol);
+      count_select[j] <= 4'(j) == fetch_base + fetch_mask;
+    end
+    fl_top <= fetch_sym ? (fetch_symbol == 4'd0) : ~fetch_raw_bit;
+    fl_half <= ~fetch_sym & fetch_raw_bit;
+    fh_half <= ~fetch_sym & ~fetch_raw_bit;
+  end
+
+  // Select the source of the word: forwarded, or the bank that was read
+  always_ff @(posedge clk) begin
+    if (read_req) begin
+      source_q[0] <= ~(wb_valid_next & (wb_addr_next == read_addr)) & ~read_addr[8];
+      source_q[1] <= ~(wb_valid_next & (wb_addr_next == read_addr)) & read_addr[8];
+      source_q[2] <= wb_valid_next & (wb_addr_next == read_addr);
+    end
+  end
 
   logic [255:0] cdf_word;
   logic [15:0]  cdf_lane [16];
-  logic [3:0]   lane_base;
-  logic [3:0]   fl_index;
-  logic [3:0]   fh_index;
-  logic [3:0]   count_index;
-  logic [3:0]   slot_mask;
   logic [15:0]  sym_fl;
   logic [15:0]  sym_fh;
   logic [5:0]   sym_count;
@@ -253,30 +340,33 @@ module ec_av1_coder (
   logic [15:0]  up_mask;
   logic [15:0]  down_mask;
   logic [15:0]  count_mask;
-  logic         raw_bit;
+  logic [3:0]   slot_mask;
 
-  assign cdf_word = fwd_hit_q ? wb_data : rd_data[rd_bank_q];
+  assign cdf_word = ({256{source_q[0]}} & rd_data[0]) | ({256{source_q[1]}} & rd_data[1]) |
+                    ({256{source_q[2]}} & wb_data);
 
   for (genvar j = 0; j < 16; j++) begin : g_lane
     assign cdf_lane[j] = cdf_word[16*j +: 16];
   end
 
-  // find the lanes of the slot
-  assign slot_mask = (4'd2 << sym_class) - 4'd1;
-  assign lane_base = 4'({sym_slot, 1'b0} << sym_class);
-  assign fl_index = lane_base + sym_symbol - 4'd1;
-  assign fh_index = lane_base + sym_symbol;
-  assign count_index = lane_base + slot_mask;
-
   // select the bounds and counter
-  assign sym_fl = (sym_symbol == 4'd0) ? 16'h8000 : cdf_lane[fl_index];
-  assign sym_fh = (sym_symbol == sym_last) ? 16'h0000 : cdf_lane[fh_index];
-  assign sym_count = cdf_lane[count_index][5:0];
+  always_comb begin
+    sym_fl = {fl_top, fl_half, 14'd0};
+    sym_fh = {1'b0, fh_half, 14'd0};
+    sym_count = 6'd0;
+    for (int j = 0; j < 16; j++) begin
+      sym_fl = sym_fl | ({16{fl_select[j]}} & cdf_lane[j]);
+      sym_fh = sym_fh | ({16{fh_select[j]}} & cdf_lane[j]);
+      sym_count = sym_count | ({6{count_select[j]}} & cdf_lane[j][5:0]);
+    end
+  end
 
   // derive the rate minus 4
   assign sym_rate = {1'b0, |sym_count[5:4]} + {1'b0, sym_count[5]} + {1'b0, sym_last >= 4'd3};
 
   // mark the lanes that adapt
+  assign slot_mask = (4'd2 << sym_class) - 4'd1;
+
   for (genvar j = 0; j < 16; j++) begin : g_mask
     logic [3:0] position;
     logic       in_slot;
@@ -288,8 +378,6 @@ module ec_av1_coder (
     assign count_mask[j] = in_slot & (position == slot_mask);
   end
 
-  assign raw_bit = raw_bins[raw_last - disp_index[3:0]];
-
   // register the bounds
 
   logic         issue_code;
@@ -297,7 +385,6 @@ module ec_av1_coder (
   logic         issue_write;
   logic [8:0]   load_addr;
   logic [223:0] assembly;
-
 
   assign issue_code = (state == SELECT) & (is_sym | is_raw);
   assign issue_term = (state == SELECT) & is_term;
@@ -307,13 +394,6 @@ module ec_av1_coder (
   // the newest contents of its word, written or not.
   assign wb_valid_next = wb_valid | wb_load;
   assign wb_addr_next = wb_load ? s2_addr : wb_addr;
-
-  always_ff @(posedge clk) begin
-    if (read_req) begin
-      rd_bank_q <= read_addr[8];
-      fwd_hit_q <= wb_valid_next & (wb_addr_next == read_addr);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,28 +409,39 @@ module ec_av1_coder (
     end
   end
 
+  // RAW bits take their bounds from the fetch-cycle flags, which leave every
+  // lane select low
   always_ff @(posedge clk) begin
     if (issue_code) begin
-      if (is_raw) begin
-        s2_fl <= raw_bit ? 10'h100 : 10'h200;
-        s2_fh <= raw_bit ? 9'h000 : 9'h100;
-        s2_gap <= {3'd0, ~raw_bit};
-      end else begin
-        s2_fl <= sym_fl[15:6];
-        s2_fh <= sym_fh[14:6];
-        s2_gap <= sym_last - sym_symbol;
-      end
+      s2_fl <= sym_fl[15:6];
+      s2_fh <= sym_fh[14:6];
+      s2_gap <= is_raw ? {3'd0, fh_half} : (sym_last - sym_symbol);
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_write) begin
       s2_addr <= is_sym ? sym_word : load_addr;
-      s2_rate <= sym_rate;
       s2_up <= up_mask;
       s2_down <= down_mask;
       s2_count <= count_mask;
     end
+  end
+
+  // Keep a copy of the rate, one-hot, for each pair of CDF lanes, so that no
+  // flop drives the shifts of more than 32 bits. The copies are kept apart
+  // through synthesis, which would otherwise merge them.
+  for (genvar g = 0; g < 8; g++) begin : g_rate
+    logic [3:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (issue_write) begin
+        copy <= 4'd1 << sym_rate;
+      end
+    end
+
+    assign s2_rate[4*g +: 4] = copy;
   end
 
   // The dump loads the word register from its select cycle too and then
@@ -530,25 +621,24 @@ module ec_av1_coder (
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= (state_next != IDLE) | issue_code | issue_term | issue_write | s2_code | s2_term | pk_valid_next | wb_pending_next;
+      busy <= accept | (state_hold != IDLE) | issue_code | issue_term | issue_write | s2_code | s2_term | pk_valid_next | wb_pending_next;
     end
   end
 
-
-  // check the SYM range update four edges after dispatch
-  logic [3:0] sym_age;
+  // check the SYM range update four edges after dispatch, three after its first fetch
+  logic [2:0] sym_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sym_age <= 4'd0;
+      sym_age <= 3'd0;
     end else begin
-      sym_age <= {sym_age[2:0], accept & (cmd[39:38] == 2'b01)};
+      sym_age <= {sym_age[1:0], cmd_fresh & fetch_sym};
     end
   end
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (sym_age[3] == s3_sym) else $error("SYM range update not four edges after dispatch");
+      assert (sym_age[2] == s3_sym) else $error("SYM range update not four edges after dispatch");
       assert (!accept | (state == IDLE) | select_final) else $error("command accepted while the dispatch register is busy");
       assert (!wb_load | !wb_pending | sram_write) else $error("write-back register overwritten before its write");
     end

@@ -26,19 +26,28 @@ module ec_bac_avs2 (
   logic [10:0] probability_lps;
   logic [1:0]  speed_lps;
 
-  // p - (p >> k) - (p >> (k + 2)), taken as ~(~p + a + b) with one carry-save step
+  // p - (p >> k) - (p >> (k + 2)), taken as ~(~p + a + b) with one carry-save
+  // step and a final adder in two halves, the upper one for both carries
   function automatic logic [10:0] shrink(input logic [10:0] value, input logic [2:0] window);
     logic [10:0] inverse;
     logic [10:0] major;
     logic [10:0] minor;
     logic [10:0] partial_sum;
     logic [10:0] partial_carry;
+    logic [10:0] addend;
+    logic [5:0]  low;
+    logic [5:0]  high;
+    logic [5:0]  high_carry;
     inverse = ~value;
     major = value >> window;
     minor = value >> (window + 3'd2);
     partial_sum = inverse ^ major ^ minor;
     partial_carry = (inverse & major) | (inverse & minor) | (major & minor);
-    return ~(partial_sum + {partial_carry[9:0], 1'b0});
+    addend = {partial_carry[9:0], 1'b0};
+    low = {1'b0, partial_sum[4:0]} + {1'b0, addend[4:0]};
+    high = partial_sum[10:5] + addend[10:5];
+    high_carry = partial_sum[10:5] + addend[10:5] + 6'd1;
+    return ~{low[5] ? high_carry : high, low[4:0]};
   endfunction
 
   assign probability = state[10:0];

@@ -257,6 +257,18 @@ module ec_binarizer (
   assign new_all_regular = ~bypass & (kind != KIND_REM) & ~((kind == KIND_UEGK) & ~uegk_short);
   assign new_prefix_regular = ((kind == KIND_UEGK) & ~uegk_short & ~bypass) ? param[3:0] : 4'd0;
 
+  // Offset that the Exp-Golomb forms add to their suffix, ahead of the decode register
+  logic [15:0] golomb_offset;
+  logic [15:0] suffix_offset;
+
+  always_comb begin
+    case (kind)
+      KIND_UEGK: golomb_offset = (16'd1 << param[5:4]) - {12'd0, param[3:0]};
+      KIND_REM:  golomb_offset = 16'd0 - (16'd2 << param[2:0]);
+      default:   golomb_offset = 16'd1 << param[3:0];
+    endcase
+  end
+
   // Command words
   logic [1:0]  decoded_group;
   logic        decoded_golomb;
@@ -303,6 +315,8 @@ module ec_binarizer (
     endcase
   end
 
+  assign suffix_offset = decoded_golomb ? golomb_offset : 16'd0;
+
   always_comb begin
     case (increment)
       2'd0:    decoded_cap = 6'd0;
@@ -320,8 +334,7 @@ module ec_binarizer (
   logic        decode_restore;
   logic        decode_gap;
   logic        decode_golomb;
-  logic [2:0]  decode_kind;
-  logic [5:0]  decode_param;
+  logic [15:0] decode_suffix_offset;
   logic [4:0]  decode_lead;
   logic [6:0]  decode_offset;
   logic [6:0]  decode_ones;
@@ -355,8 +368,7 @@ module ec_binarizer (
       decode_restore <= command[2];
       decode_gap <= format_avs2 & (command == 4'b1001) & value[0];
       decode_golomb <= decoded_golomb;
-      decode_kind <= kind;
-      decode_param <= param;
+      decode_suffix_offset <= suffix_offset;
       decode_lead <= golomb_lead;
       decode_offset <= new_offset;
       decode_ones <= decoded_ones;
@@ -382,18 +394,9 @@ module ec_binarizer (
   assign load_regular = decode_all_regular ? load_total : {3'd0, decode_prefix_regular};
 
   // Exp-Golomb suffix: the low bits of the sum that the prefix length came from
-  logic [15:0] golomb_offset;
   logic [15:0] load_suffix;
 
-  always_comb begin
-    case (decode_kind)
-      KIND_UEGK: golomb_offset = (16'd1 << decode_param[5:4]) - {12'd0, decode_param[3:0]};
-      KIND_REM:  golomb_offset = 16'd0 - (16'd2 << decode_param[2:0]);
-      default:   golomb_offset = 16'd1 << decode_param[3:0];
-    endcase
-  end
-
-  assign load_suffix = decode_golomb ? (decode_suffix + golomb_offset) : decode_suffix;
+  assign load_suffix = decode_suffix + decode_suffix_offset;
 
   assign decode_pending = decode_held & (decode_group != GROUP_CONTROL);
 

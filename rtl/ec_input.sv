@@ -1,5 +1,10 @@
 // Command input stage
 
+// Keep the input stage as a module of its own through synthesis. Mapped
+// together with the rest of the lane, the decode from se_data is stretched to
+// the depth of the lane's longest cone, although se_data arrives 445 ps into
+// the cycle.
+(* keep_hierarchy *)
 module ec_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -74,16 +79,17 @@ module ec_input (
   assign keep_av1 = format_av1 & (class_sym | class_raw | class_term | class_cdf);
   assign incoming_control = class_save | class_restore;
 
-  // Single-group decode of the incoming word
+  // Single-group decode of the incoming word. The word arrives late in the
+  // cycle, so every bound is written as a test of zero bit ranges rather than
+  // a compare, which would map to a carry chain.
 
   logic [2:0]  kind;
   logic        bypass;
   logic [5:0]  param;
   logic [15:0] value;
   logic [2:0]  table_length;
-  logic        value_zero;
-  logic        value_high_zero;
-  logic [5:0]  value_low;
+  logic        zero_high;
+  logic [6:0]  zero_above;
   logic        single_fl;
   logic        single_tu;
   logic        single_tr;
@@ -98,9 +104,14 @@ module ec_input (
   assign bypass = se_data[34];
   assign param = se_data[21:16];
   assign value = se_data[15:0];
-  assign value_zero = value == 16'd0;
-  assign value_high_zero = value[15:6] == 10'd0;
-  assign value_low = value[5:0];
+
+  // zero_above[i]: value is below 2^i
+  assign zero_high = value[15:6] == '0;
+  assign zero_above[6] = zero_high;
+
+  for (genvar i = 0; i < 6; i++) begin : g_zero_above
+    assign zero_above[i] = zero_high & (value[5:i] == '0);
+  end
 
   ec_bin_table u_table (
     .table_select (param[1:0]),
@@ -115,9 +126,9 @@ module ec_input (
   // TU: value ones and a terminating zero below cMax
   always_comb begin
     if (bypass) begin
-      single_tu = value_high_zero & ((value_low <= 6'd3) | ((value_low == 6'd4) & (param == 6'd4)));
+      single_tu = zero_above[2] | (zero_above[3] & (value[2:0] == 3'd4) & (param == 6'd4));
     end else begin
-      single_tu = value_zero | ((value == 16'd1) & (param == 6'd1));
+      single_tu = zero_above[0] | (zero_above[1] & (param == 6'd1));
     end
   end
 
@@ -126,14 +137,14 @@ module ec_input (
     if (bypass) begin
       case (param[2:0])
         3'd0:    single_tr = 1'b1;
-        3'd1:    single_tr = (value <= 16'd5) | (value >= 16'd8);
-        3'd2:    single_tr = (value <= 16'd7) | (value >= 16'd16);
-        3'd3:    single_tr = (value <= 16'd7) | (value >= 16'd32);
-        3'd4:    single_tr = value >= 16'd64;
+        3'd1:    single_tr = ~(zero_above[3] & (value[2:1] == 2'b11));
+        3'd2:    single_tr = ~(zero_above[4] & value[3]);
+        3'd3:    single_tr = ~(zero_above[5] & (value[4] | value[3]));
+        3'd4:    single_tr = ~zero_above[6];
         default: single_tr = 1'b0;
       endcase
     end else begin
-      single_tr = value_zero & (param[2:0] == 3'd0);
+      single_tr = zero_above[0] & (param[2:0] == 3'd0);
     end
   end
 
@@ -141,14 +152,14 @@ module ec_input (
   always_comb begin
     if (bypass) begin
       case (param[3:0])
-        4'd0:    single_egk = value < 16'd3;
-        4'd1:    single_egk = value < 16'd6;
-        4'd2:    single_egk = value < 16'd4;
-        4'd3:    single_egk = value < 16'd8;
+        4'd0:    single_egk = zero_above[2] & (value[1:0] != 2'b11);
+        4'd1:    single_egk = zero_above[3] & (value[2:1] != 2'b11);
+        4'd2:    single_egk = zero_above[2];
+        4'd3:    single_egk = zero_above[3];
         default: single_egk = 1'b0;
       endcase
     end else begin
-      single_egk = value_zero & (param[3:0] == 4'd0);
+      single_egk = zero_above[0] & (param[3:0] == 4'd0);
     end
   end
 
@@ -156,15 +167,15 @@ module ec_input (
   // bypass form is only recognised below uCoff.
   always_comb begin
     if (bypass) begin
-      single_uegk = (value < {12'd0, param[3:0]}) & (value <= 16'd3);
-    end else if (value_zero) begin
+      single_uegk = zero_above[2] & ((param[3:2] != 2'd0) | (value[1:0] < param[1:0]));
+    end else if (zero_above[0]) begin
       single_uegk = 1'b1;
     end else if (param[3:0] == 4'd1) begin
       case (param[5:4])
-        2'd0:    single_uegk = value < 16'd4;
-        2'd1:    single_uegk = value < 16'd7;
-        2'd2:    single_uegk = value < 16'd5;
-        default: single_uegk = value < 16'd9;
+        2'd0:    single_uegk = zero_above[2];
+        2'd1:    single_uegk = zero_above[3] & (value[2:0] != 3'b111);
+        2'd2:    single_uegk = zero_above[3] & ~(value[2] & (value[1:0] != 2'd0));
+        default: single_uegk = zero_above[4] & ~(value[3] & (value[2:0] != 3'd0));
       endcase
     end else begin
       single_uegk = 1'b0;
@@ -174,10 +185,10 @@ module ec_input (
   // REM: every bin bypass, TR prefix only while below 4 << k
   always_comb begin
     case (param[2:0])
-      3'd0:    single_rem = value < 16'd4;
-      3'd1:    single_rem = value <= 16'd5;
-      3'd2:    single_rem = value <= 16'd7;
-      3'd3:    single_rem = value <= 16'd7;
+      3'd0:    single_rem = zero_above[2];
+      3'd1:    single_rem = zero_above[3] & (value[2:1] != 2'b11);
+      3'd2:    single_rem = zero_above[3];
+      3'd3:    single_rem = zero_above[3];
       default: single_rem = 1'b0;
     endcase
   end
@@ -220,9 +231,12 @@ module ec_input (
   assign bins_in = accept & keep_bins;
   assign av1_in = accept & keep_av1;
 
-  // AV1 dispatch from the holding register, or straight from se_data while it is empty
+  // Offer an AV1 command from the holding register, or straight from se_valid
+  // while the register is empty. The word itself crosses to the coder from the
+  // holding register in the cycle after dispatch, so that only the valid runs
+  // from the se_ pins into the coder's region.
   assign av1_cmd_valid = av1_open & ((held_valid & format_av1) | (~held_valid & av1_in));
-  assign av1_cmd = held_valid ? held_word : se_data;
+  assign av1_cmd = held_word;
   assign held_dispatch = held_valid & format_av1 & av1_open & av1_cmd_ready;
   assign direct_dispatch = ~held_valid & av1_in & av1_open & av1_cmd_ready;
   assign dispatch = held_dispatch | direct_dispatch;
@@ -238,8 +252,10 @@ module ec_input (
     end
   end
 
+  // Load on every acceptance, which finds the register empty or emptying. A
+  // word dispatched at this edge stays for the coder's first cycle.
   always_ff @(posedge clk) begin
-    if (held_load) begin
+    if (accept) begin
       held_word <= se_data;
       held_single <= incoming_single;
       held_control <= incoming_control;
@@ -317,7 +333,8 @@ module ec_input (
   assign held_case = (held_groups >= 3'd3) ? 2'd3 : held_groups[1:0];
   assign ready_after_empty = fits_empty[held_case];
   assign ready_after_single = fits_single[held_case];
-  assign ready_bins = ~stop & ~bin_control & (bins_in ? (incoming_single & ~incoming_control & ready_after_single) : ready_after_empty);
+  assign ready_bins = ~stop & ~bin_control & ((~bins_in & ready_after_empty) |
+                                               (bins_in & ~incoming_control & ready_after_single & incoming_single));
 
   // Latency rule, AV1: the holding register must be empty after this edge and
   // the coder must take a command at the next edge or the one after. A coder
@@ -325,11 +342,13 @@ module ec_input (
   // command the lane waits until the coder shows ready again.
 
   logic        held_empty_next;
+  logic        dispatch_sym;
   logic        coder_ready_soon;
   logic        ready_av1;
 
   assign held_empty_next = (~held_valid | held_dispatch) & ~(av1_in & ~direct_dispatch);
-  assign coder_ready_soon = dispatch ? (av1_cmd[39:38] == 2'b01) : av1_cmd_ready;
+  assign dispatch_sym = held_valid ? (held_word[39:38] == 2'b01) : class_sym;
+  assign coder_ready_soon = dispatch ? dispatch_sym : av1_cmd_ready;
   assign ready_av1 = ~stop & ~av1_iso & held_empty_next & coder_ready_soon;
 
   always_ff @(posedge clk) begin
@@ -348,5 +367,9 @@ module ec_input (
       av1_held <= format_av1 & av1_iso & (se_valid | held_valid);
     end
   end
+
+  a_held_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !accept || !held_valid || held_pop)
+    else $error("word accepted while the holding register keeps another");
 
 endmodule

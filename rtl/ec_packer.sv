@@ -24,13 +24,12 @@ module ec_packer (
   logic [16:0] fifo_value [DEPTH];
   logic        fifo_flush [DEPTH];
   logic [4:0]  write_ptr;
-  logic [4:0]  read_ptr;
   logic [5:0]  used;
   logic [5:0]  used_next;
   logic        fifo_pop;
-  logic        head_free;
+  logic        pop_free;
 
-  assign fifo_pop  = (used != 6'd0) & head_free;
+  assign fifo_pop  = (used != 6'd0) & pop_free;
   assign used_next = used + 6'(in_valid) - 6'(fifo_pop);
 
   always_ff @(posedge clk) begin
@@ -47,33 +46,81 @@ module ec_packer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_ptr  <= '0;
       used      <= '0;
       room      <= 1'b0;
     end else begin
       if (in_valid) begin
         write_ptr <= write_ptr + 5'd1;
       end
-      if (fifo_pop) begin
-        read_ptr <= read_ptr + 5'd1;
-      end
       used <= used_next;
       room <= used_next < 6'd16;
     end
   end
 
-  // ------------------------------------------------------------ head decode
+  // Read pointer, one-hot, so that each flop selects only the 23 bits of its
+  // own entry. A binary pointer would drive every select of the 32-way read.
+  logic [DEPTH-1:0] read_select;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= DEPTH'(1);
+    end else if (fifo_pop) begin
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  logic [4:0]  read_count;
+  logic [16:0] read_value;
+  logic        read_flush;
+
+  always_comb begin
+    read_count = '0;
+    read_value = '0;
+    read_flush = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_count = read_count | ({5{read_select[i]}} & fifo_count[i]);
+      read_value = read_value | ({17{read_select[i]}} & fifo_value[i]);
+      read_flush = read_flush | (read_select[i] & fifo_flush[i]);
+    end
+  end
+
+  // ------------------------------------------------------------ FIFO head
+
+  logic        pop_valid;
   logic [4:0]  pop_count;
   logic [16:0] pop_value;
+  logic        pop_flush;
+  logic        head_free;
+  logic        head_load;
+
+  assign head_load = pop_valid & head_free;
+  assign pop_free  = ~pop_valid | head_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_valid <= 1'b0;
+    end else if (pop_free) begin
+      pop_valid <= used != 6'd0;
+    end
+  end
+
+  // Register the head entry before its decode
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      pop_count <= read_count;
+      pop_value <= read_value;
+      pop_flush <= read_flush;
+    end
+  end
+
+  // ------------------------------------------------------------ head decode
+
   logic [15:0] pop_mask;
   logic [15:0] pop_bits;
   logic [15:0] pop_prefix;
   logic        pop_zero;
   logic [3:0]  pop_trail;
 
-  assign pop_count = fifo_count[read_ptr];
-  assign pop_value = fifo_value[read_ptr];
   assign pop_mask  = 16'((17'd1 << pop_count) - 17'd1);
   assign pop_bits  = pop_value[15:0] & pop_mask;
   assign pop_zero  = pop_bits != pop_mask;
@@ -107,20 +154,20 @@ module ec_packer (
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_free) begin
-      head_valid <= used != 5'd0;
+      head_valid <= pop_valid;
     end
   end
 
   // Register the entry with the bits before its last zero aligned to bit 15
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
+    if (head_load) begin
       head_count   <= pop_count;
       head_carry   <= pop_value[pop_count];
       head_zero    <= pop_zero;
       head_trail   <= pop_trail;
       head_lit     <= 16'(pop_prefix << (5'd16 - pop_count));
       head_lit_len <= 4'(pop_count - 5'd1 - 5'(pop_trail));
-      head_flush   <= fifo_flush[read_ptr];
+      head_flush   <= pop_flush;
     end
   end
 
@@ -361,7 +408,7 @@ module ec_packer (
     end
   end
 
-  assign empty = (used == 6'd0) & ~head_valid & ~lead_valid & run_zero & ~flush_step &
+  assign empty = (used == 6'd0) & ~pop_valid & ~head_valid & ~lead_valid & run_zero & ~flush_step &
                  ~seg_valid & ~chunk_valid & (fill == 6'd0) & ~tail_word & ~out_valid;
 
 endmodule

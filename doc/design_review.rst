@@ -248,13 +248,16 @@ held for the plan as it then stood.
        gate adds one more.
      - high
      - fixed
-     - A running lane's dispatch register loads the word from ``se_data`` on
-       the acceptance edge when the input stage is empty. In a sleeping lane
+     - A running lane's coder takes the word on the acceptance edge when the
+       input stage is empty, and works in its first fetch cycle from the input
+       stage's holding register, which loads every accepted word beside the
+       pins. Only ``av1_cmd_valid`` crosses into the region in the acceptance
+       cycle. In a sleeping lane
        the gate enable flop loads on the acceptance edge, the gate passes the
        next edge, and the word is dispatched then, with no wait for a CDF
        slot because the first command after an idle cycle sets the slot
        phase. The range update is at the fifth edge at the latest.
      - Assertions in ec_lane (dispatch within one edge of acceptance) and in
        the coder (range update four edges after dispatch) in every AV1 run.
-       The ``se_data`` path to the dispatch register is timed in sign-off
-       within the 633 ps input budget.
+       The path from ``se_valid`` to the coder is timed in sign-off within
+       the input budget.

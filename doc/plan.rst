@@ -105,12 +105,14 @@ both paths. On the BAC path the word passes the input, decode and word
 registers (E0 to E2), and its first bin group is registered at the BAC with
 its context read at E3. The BAC selects the forwarded state and looks up four
 rLPS candidates and the next states in C2, and codes one regular bin and up to
-four bypass bins in C3, at E5. The AV1 dispatch register loads the word at E0
-in a running lane, the CDF store is read at E1, the symbol bounds are
-registered at E2, the products and the adapted CDF at E3, and the range
-update happens at E4. In a sleeping lane the gate enable flop loads on the
-acceptance edge and the word is dispatched at E1, so the range update is at
-E5. The cycle table and the signals between the stages are in
+four bypass bins in C3, at E5. In a running lane the AV1 coder takes the
+word at E0, working in its first fetch cycle from the input stage's holding
+register beside the pins, so that only the valid bit crosses from the pins
+into the AV1 region in the acceptance cycle. The CDF store is read at E1, the
+symbol bounds are registered at E2, the products and the adapted CDF at E3,
+and the range update happens at E4. In a sleeping lane the gate enable flop
+loads on the acceptance edge and the word is dispatched at E1, so the range
+update is at E5. The cycle table and the signals between the stages are in
 `Microarchitecture <microarchitecture.rst>`__.
 
 The regular range update is one cycle at 900 MHz, because C3 only selects

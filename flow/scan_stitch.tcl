@@ -196,6 +196,8 @@ dict for {chain members} $order {
 }
 close $report
 
+source $::env(FLOW_DIR)/clock_gates.tcl
+
 # Fence membership and supply pins of the buffers that placement added
 fence_join
 fence_evict

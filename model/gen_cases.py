@@ -477,6 +477,46 @@ def case_av1(lanes, seed):
     return result
 
 
+def burst_runs(rng, cdfs):
+    """SYM words around RAW words of every length, with no other word between."""
+    words = []
+    for count in rng.sample(range(1, 17), 16):
+        words += [cdfs.random_sym(), cdfs.random_sym(), random_raw(rng, count), cdfs.random_sym()]
+    for _ in range(4):
+        words += [cdfs.random_sym(), random_raw(rng, 16), random_raw(rng, rng.randrange(2, 17)), cdfs.random_sym()]
+    return words
+
+
+def case_av1_burst(lanes, seed):
+    result = []
+    for lane in range(lanes):
+        rng = random.Random(f"{seed}-{lane}")
+        cdfs = CdfSet(rng)
+        base = 128 + 16 * lane
+        words = [(base + index, cdfs.make_word(base + index, index % 4)) for index in range(8)]
+        commands = load_words(rng, words)
+
+        # open with 16-bit RAW runs, so that a packer held by bs_ready fills during a RAW
+        for _ in range(6):
+            commands += [cdfs.random_sym(), random_raw(rng, 16), random_raw(rng, 16), random_raw(rng, 16)]
+        commands += burst_runs(rng, cdfs)
+
+        # reload a word between two SYMs on it
+        address = words[rng.randrange(len(words))][0]
+        commands.append(cdfs.random_sym(address))
+        commands += load_words(rng, [(address, cdfs.make_word(address, cdfs.layout[address][0]))])
+        commands.append(cdfs.random_sym(address))
+
+        # end tiles between SYMs: TERM, one or two dumps, and the next tile at once
+        commands += [cdfs.random_sym(), term(rng.randrange(2)), cdf_dump(base + 2, 3), cdfs.random_sym()]
+        commands += burst_runs(rng, cdfs)
+        commands += [cdfs.random_sym(), term(1), cdf_dump(base, 1), cdf_dump(base + 5, 2), cdfs.random_sym()]
+        commands += burst_runs(rng, cdfs)[:24]
+        commands += [term(1), cdf_dump(base + 7, 1)]
+        result.append(commands)
+    return result
+
+
 def case_av1_workload(lanes, seed, symbols=1000, word_count=16):
     result = []
     for lane in range(lanes):
@@ -508,6 +548,7 @@ CASES = {
     "slices": (HEVC, lambda lanes: case_slices(HEVC, lanes, "slices")),
     "wavefront": (HEVC, lambda lanes: case_wavefront(HEVC, lanes, "wavefront")),
     "workload_regular": (HEVC, lambda lanes: case_workload_regular(HEVC, lanes, "workload_regular")),
+    "av1_burst": (AV1, lambda lanes: case_av1_burst(lanes, "av1_burst")),
     "workload_av1": (AV1, lambda lanes: case_av1_workload(lanes, "workload_av1")),
     "reset_a": (HEVC, lambda lanes: case_traffic(HEVC, lanes, "reset_a", 6)),
     "reset_b": (HEVC, lambda lanes: case_traffic(HEVC, lanes, "reset_b", 2)),

@@ -152,6 +152,7 @@ module bobbio_ec_tb;
   int bins_count [LANES];
   int syms_count [LANES];
   int last_count [LANES];
+  int refused_count [LANES];
 
   for (genvar g = 0; g < LANES; g++) begin : g_lane
     int          sent = 0;
@@ -184,6 +185,7 @@ module bobbio_ec_tb;
     assign bins_count[g] = coded_bins;
     assign syms_count[g] = symbols;
     assign last_count[g] = lasts;
+    assign refused_count[g] = refused;
 
     task automatic report(input string message);
       lane_errors++;
@@ -247,6 +249,57 @@ module bobbio_ec_tb;
       else
         single_run <= 0;
     end
+
+    // Check AV1 acceptance against the earliest schedule of range updates. A
+    // SYM takes two cycles and an AV1 RAW two cycles a bit, and every SYM, RAW
+    // or TERM must reach its range update within five cycles of acceptance,
+    // one edge after it at the earliest. A word taken while earlier words hold
+    // the updates past its own limit breaks the latency rule.
+    int update_free = 0;
+    int sym_wait = 0;
+
+    always @(posedge clk) begin
+      int earliest;
+      int span;
+      if (!rst_n || !av1_active) begin
+        update_free <= 0;
+        sym_wait <= 0;
+      end else begin
+        if (se_valid[g] && se_ready[g] && (is_sym(word) || word[39:37] == 3'b100)) begin
+          earliest = (update_free > cycle + 1) ? update_free : cycle + 1;
+          if (checking && earliest > cycle + 5)
+            report($sformatf("AV1 command %0d %h taken while earlier words hold the range update until cycle %0d",
+                             sent, word, earliest));
+          if (is_sym(word))
+            span = 2;
+          else if (word[36] == 1'b0)
+            span = 2 * (int'(word[35:32]) + 1);
+          else
+            span = 1;
+          update_free <= earliest + span;
+        end
+
+        // After a SYM, a word that waits from the next edge on is taken at
+        // the edge after that while bs_ready is high
+        if (se_valid[g] && se_ready[g]) begin
+          sym_wait <= is_sym(word) ? 1 : 0;
+        end else if (sym_wait == 1 && se_valid[g]) begin
+          sym_wait <= 2;
+        end else begin
+          if (checking && sym_wait == 2 && se_valid[g] && bs_ready[g] && ready_run >= RATE_READY &&
+              iso_history == 2'b00 && !pwr_av1_iso)
+            report($sformatf("se_ready low two edges after a SYM (command %0d %h waits, last taken %h)",
+                             sent, word, command_mem[g][sent > 0 ? sent - 1 : 0][39:0]));
+          sym_wait <= 0;
+        end
+      end
+    end
+
+    // Count the edges at which a waiting word is refused
+    int refused = 0;
+
+    always @(posedge clk)
+      refused <= (se_valid[g] && !se_ready[g]) ? refused + 1 : 0;
 
     // Check and collect bitstream words
     always @(posedge clk) begin
@@ -730,6 +783,42 @@ module bobbio_ec_tb;
       run_case(names[i], 0, 2, 6000);
   endtask
 
+  task automatic test_av1();
+    int baseline;
+    int waited;
+    logic stopped;
+    run_case("av1", 0, 0, 4000);
+
+    note("av1: av1_burst with bs_ready high");
+    run_case("av1_burst", 0, 0, 4000);
+
+    // Hold bs_ready low from the first word until every lane has refused its
+    // next word for 100 cycles, so that each packer fills during the opening
+    // RAW words
+    note("av1: av1_burst again with bs_ready held low");
+    baseline = total_errors();
+    ready_hold = '1;
+    start_lanes();
+    waited = 0;
+    stopped = 1'b0;
+    while (!stopped) begin
+      step(1);
+      waited++;
+      stopped = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        if (refused_count[l] < 100)
+          stopped = 1'b0;
+      if (waited > 4000)
+        abort("a lane kept taking words for 4000 cycles with bs_ready held low");
+    end
+    for (int l = 0; l < LANES; l++)
+      note($sformatf("lane %0d stopped after %0d commands and %0d words", l, sent_count[l], received_count[l]));
+    ready_hold = '0;
+    note("bs_ready released");
+    wait_lanes(4000);
+    summarize(baseline);
+  endtask
+
   task automatic test_slices();
     int ends;
     run_case("slices", 0, 2, 4000);
@@ -1117,8 +1206,10 @@ module bobbio_ec_tb;
     power_on();
 
     case (test_name)
-      "h264", "hevc", "avs2", "av1":
+      "h264", "hevc", "avs2":
         run_case(test_name, 0, 0, 4000);
+      "av1":
+        test_av1();
       "stress":
         test_stress();
       "resets":

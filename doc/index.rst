@@ -14,6 +14,8 @@ AV1, built in ASAP7 at 900 MHz. Its documents are:
   their fixes.
 * `Integration notes <integration.rst>`__: what a chip integrator needs to
   connect, sequence and place the block.
+* `Project checks <checks.rst>`__: the scan shift simulation and the idle
+  power check, which the sign-off command does not make.
 
 The run records are under ``runs/``, and the measured results are in the
 README.

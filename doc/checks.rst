@@ -1,0 +1,191 @@
+Scan and idle-power checks
+==========================
+
+bobbio-ec has seven scan chains, one for each clock and rail of each lane and
+one for the ring, and root clock gates that stop each lane's datapath, BAC and
+AV1 coder while they have no work. Two scripts of the project check these on a
+gate-level netlist: the scan flush shifts a pattern through every chain, and
+the idle-power measurement compares the standard-cell power of an idle block
+with its power at full load. You run both from the repository root after the
+flow. Each prints its progress and ends with a PASS or FAIL line and a
+matching exit status.
+
+Scan flush
+----------
+
+The chains are stitched by the flow after global placement. Their numbering
+is given in the `Interface specification <interface.rst>`__ and is repeated
+here with the lengths that the flow built.
+
+=====  ============  =========  ======================================  =====
+Chain  Clock         Rail       Flip-flops                              Flops
+=====  ============  =========  ======================================  =====
+0      ``clk``       VDD        lane 0 and the top level                1,861
+1      ``clk``       VDD        lane 1                                  1,761
+2      ``clk``       VDD        lane 2                                  1,761
+3      ``clk``       VDD_AV1    lane 0 in ``u_av1``, out via ``u_iso``  1,005
+4      ``clk``       VDD_AV1    lane 1 in ``u_av1``, out via ``u_iso``  1,005
+5      ``clk``       VDD_AV1    lane 2 in ``u_av1``, out via ``u_iso``  1,005
+6      ``ring_clk``  VDD        the ring                                   56
+=====  ============  =========  ======================================  =====
+
+Run it on the final netlist, or on any flat netlist or database:
+
+.. code-block:: sh
+
+   bash scripts/scan_flush.sh [NETLIST] [--odb DATABASE] [--break tie[:CHAIN]|swap[:CHAIN]] [--work DIR]
+
+The default netlist is ``build/flow/results/asap7/bobbio_ec/base/6_final.v``,
+and the work folder ``build/scan_flush``. ``--odb`` writes the netlist of a
+database with OpenROAD first.
+
+The script traces each chain in the netlist from ``scan_out`` back to its
+``scan_in``, through buffers, inverters and the clamps in ``u_iso``, and counts
+its scan flip-flops and inversions (``tests/scan/scan_chains.py``). A chain
+that does not reach its scan input, or a scan flip-flop on no chain, fails at
+this step. The lengths found go to the testbench, so that no length is written
+into it.
+
+The testbench (``tests/scan/scan_flush_tb.sv``) runs the netlist in Icarus
+Verilog, four-state, with the kit's cell models and the memory models in
+``rtl/macros``. It holds ``test_mode`` and ``scan_en`` high, asserts both
+resets for eight cycles, and keeps ``pwr_av1_iso`` high for 24 cycles after
+they are released, as a power-up requires, before it lowers it so that the AV1
+chains pass the clamps. Both clocks then run at the 100 MHz shift rate, and
+every chain shifts at once. Each chain takes 0011 followed by a pseudo-random
+stream as long as the chain plus 64 bits. A chain passes when every bit of the
+stream leaves ``scan_out`` exactly as many shifts after it entered as the chain
+has flip-flops, with the chain's polarity (the SDFH flip-flops give out their
+inverted state), and no bit is unknown. When a chain fails, the testbench
+reports after how many shifts the stream appeared, if it did.
+
+``--break`` writes a copy of the netlist with one chain cut at its middle
+flip-flop and simulates the copy. ``tie`` ties that flip-flop's SI pin low, and
+``swap`` exchanges the SI nets of that flip-flop and the next, which takes one
+flip-flop out of the chain. Either must make the named chain fail.
+
+Idle power
+----------
+
+The requirement is that the standard-cell power of the block with its clocks
+running and no input is at most 15% of its standard-cell power at full load,
+for each format. Run it on the final netlist with its parasitics:
+
+.. code-block:: sh
+
+   python3 scripts/idle_power.py [NETLIST] [--spef FILE | --no-spef] [--odb DATABASE]
+                                 [--memory-libs DIR] [--limit PERCENT] [--jobs N] [--work DIR]
+
+The default netlist is the flow's ``6_final.v`` with the ``6_final.spef``
+beside it, and the memory views are taken from the ``lib`` folder of the same
+flow run. ``--odb`` takes an unrouted database instead, and writes its netlist
+and placement parasitics with OpenROAD. The work folder is
+``build/idle_power``.
+
+Each format has two runs of the testbench ``tests/power/idle_power_tb.sv`` on
+the netlist, which power on, select the format over the ring and load the
+contexts or CDFs:
+
+============  ================================================================================
+Run           Stimulus
+============  ================================================================================
+full load     Every lane is offered a word in every cycle. The lanes must take at least 95%
+              of one word a cycle (H.264, HEVC, AVS2) or of one symbol every two cycles (AV1)
+              in the window, or the run fails.
+idle          Every lane codes its whole case, the bitstream drains, and ``se_valid`` then
+              stays low and ``bs_ready`` high. The run fails if any word is taken or sent in
+              the window.
+============  ================================================================================
+
+The window is 1,000 ``clk`` cycles (1.111 us) and starts 200 cycles after the
+first coded word (full load) or after the lanes drained (idle). Every
+bitstream word of both runs is checked against the reference model. The
+full-load cases come from the reference model through
+``tests/power/power_cases.py``. HEVC and AV1 use the testbench's own workloads
+(one regular bin a word, and AV1 symbols with adaptation), and H.264 and AVS2
+use the same one-bin words with their own context states.
+
+VDD_AV1 stays on, with ``pwr_av1_iso`` low, in every run. The specification
+lets the regulator switch the rail off while the format is not AV1, which would
+remove the AV1 domain's cells from both sides of the ratio. Keeping them in
+raises the ratio, so the check is the stricter one. The column "PD_TOP only"
+gives the ratio without the cells named ``u_av1/``.
+
+The netlist runs in Verilator, and the window's activity is written as VCD.
+OpenSTA reads the kit's typical Liberty views (TT, 0.7 V, 25 C) for the RVT, LVT
+and SLVT cells, the flow's memory views, the netlist, ``constraints/func.sdc``
+and the parasitics, takes every pin's activity from the VCD, and reports the
+power of every instance. Standard-cell power is the sum over all instances but
+the memories. Every leaf pin must be annotated from the window, and every
+parasitic net must be found in the netlist, or the run fails. The flow's memory
+views carry no energy tables, so the memories report nothing here. Their power
+is the estimate of 3.0 mW for each CDF store and 1.5 mW for each context
+store, and it is not part of the ratio.
+
+Two things differ from the flow's own view of the netlist. Every escaped name
+is replaced by a plain one (``u_av1/x`` becomes ``u_av1__x``) in the simulated
+netlist, the analysed netlist and the parasitics alike, because read_vcd takes
+the ``/`` in a flat name for a level of hierarchy. The names are listed in
+``names.tsv`` in the work folder. The flip-flops and clock gates are simulated
+with the models in ``tests/power/seq_cells.sv`` instead of the kit's UDP
+models, with which a Verilator run of the synthesized netlist coded wrong
+bitstreams.
+
+The Verilator build of a netlist takes 15 to 25 minutes on three or four
+threads, and the script reuses it while the netlist and the testbench are
+unchanged. The eight simulations and analyses then take about seven minutes
+on three threads.
+
+Results
+-------
+
+Run A of the flow placed the design on commit ``77b999d`` and was resumed
+from the clock tree on commit ``434f33f``, which changed only the fence
+procedures that run after placement. Its routing did not finish, so the
+figures below come from its databases after placement (``3_place.odb``,
+timing repaired, no clock tree) and after clock-tree synthesis
+(``4_cts.odb``), with placement parasitics. The requirement is judged on the
+final netlist, which has not been checked yet.
+
+=============================  ================  ====================================================  ======
+Check                          Database          Result                                                Time
+=============================  ================  ====================================================  ======
+scan flush                     ``3_place``       7 of 7 chains pass                                    17 min
+scan flush                     ``4_cts``         7 of 7 chains pass, through 2,740 buffers             17 min
+scan flush ``--break tie:3``   ``3_3_place_gp``  chain 3 fails, the stream never appears               16 min
+scan flush ``--break swap:0``  ``3_3_place_gp``  chain 0 fails, the stream appears after 1,860 shifts  17 min
+idle power                     ``4_cts``         pass, see below                                       24 min
+idle power ``--limit 0.1``     ``3_3_place_gp``  fails on every format                                 5 min
+=============================  ================  ====================================================  ======
+
+The idle-power time includes a Verilator build of 16 minutes on three
+threads.
+
+Standard-cell power after clock-tree synthesis, propagated clocks:
+
+=======  ==========  ========  =========  ===========
+Format   Full load   Idle      Idle/full  PD_TOP only
+=======  ==========  ========  =========  ===========
+H.264    20.983 mW   2.062 mW  9.83%      9.50%
+HEVC     21.022 mW   2.062 mW  9.81%      9.48%
+AVS2     21.109 mW   2.062 mW  9.77%      9.44%
+AV1      34.889 mW   2.062 mW  5.91%      9.31%
+=======  ==========  ========  =========  ===========
+
+In idle no net toggles but the clocks. Three quarters of the idle power
+(1.54 mW) is the clock tree up to the root gates and on the free clocks, and
+most of the rest is the clock-pin power of the flip-flops on free clocks
+(input stages, gate enables and the ring) and leakage. On the placed database
+with an ideal clock, which leaves the tree out, idle was 0.52 mW against
+8.5 mW at full load (6.1%) for the BAC formats. The clock tree therefore
+raises the ratio, and a routed tree may raise it further.
+
+Not checked
+-----------
+
+* The scan flush shifts only. Capture cycles, the scan-mode timing and the
+  order of the flip-flops within a chain are not checked by it. A chain whose
+  flip-flops are reordered still passes.
+* The power runs use the typical corner only, and the memory power is an
+  estimate.
+* Both checks have not yet run on a routed netlist with its clock tree.

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner;
-placement figures use placement parasitics and an ideal clock.
+placement figures use placement parasitics and an ideal clock, clock-tree
+figures propagated clocks, and global-route figures the router's estimate.
 
 .. list-table::
    :header-rows: 1
@@ -47,3 +48,53 @@ placement figures use placement parasitics and an ideal clock.
      - not run
      - 27,868
      - `Run 2 <r02_placement.rst>`__
+   * - 3
+     - 77b999d
+     - placement with timing repair
+     - -57.0
+     - -0.73
+     - 0 violations
+     - not run
+     - not run
+     - 27,912
+     - `Run 3 <r03_first_pass.rst>`__
+   * - 3
+     - 77b999d, 434f33f
+     - clock tree
+     - -456.9
+     - -125.4
+     - 2,947 violations
+     -
+     - not run
+     - 28,283
+     - `Run 3 <r03_first_pass.rst>`__
+   * - 3
+     - 77b999d, 434f33f
+     - global route
+     - -341.7
+     - -90.8
+     - 166 violations
+     - 0
+     - not run
+     - 28,856
+     - `Run 3 <r03_first_pass.rst>`__
+   * - 3
+     - 77b999d, 434f33f
+     - detailed route, first pass
+     -
+     -
+     -
+     - 0
+     - 26,376 router markers
+     -
+     - `Run 3 <r03_first_pass.rst>`__
+   * - 4
+     - d5cd6ed, fba955e
+     - placement with timing repair
+     - -44.4
+     - -0.22
+     - +37.7
+     - not run
+     - not run
+     - 28,157
+     - `Run 4 <r04_placement.rst>`__

@@ -11,12 +11,12 @@ rail, VDD_AV1, behind clamps on the always-on rail VDD.
 
 The design is not signed off. See "Status" below.
 
-![Placement after timing repair, run 2: u_av1 red, VDD cells green, memories blue, fence yellow](runs/r02_placement.png)
+![Placement after timing repair, run 4: u_av1 red, VDD cells green, memories blue, fence yellow](runs/r04_placement.png)
 
 ## Targets and results
 
 Figures name the run (see `runs/`) and the commit that made them. The
-function figures come from `make test` on commit `b93ed22`.
+function figures come from the sign-off command's function checks.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -24,17 +24,20 @@ function figures come from `make test` on commit `b93ed22`.
 | Regular-bin throughput | 0.9 Gbin/s a lane (3.6 at four lanes) | 2.7 Gbin/s at three lanes | bench `workload_regular`, `b93ed22` |
 | AV1 symbol rate | 0.45 Gsymbol/s a lane (1.8 at four lanes) | 1.35 Gsymbol/s at three lanes | bench `workload_av1`, `b93ed22` |
 | Range update after acceptance | at most 5 cycles | held by RTL assertions in every bench run | bench, `b93ed22` |
-| Bench | 12 runs pass | 12 of 12 pass | `make test`, `b93ed22` |
-| Line and branch coverage | 90% | 99.9% and 99.1% | `make test`, `b93ed22` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 95% | `make test`, `b93ed22` |
+| Bench | 12 runs pass | 12 of 12 pass | sign-off bench, `d9a7f4b` |
+| Line and branch coverage | 90% | 99.9% and 99.2% | sign-off coverage, `d9a7f4b` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off mutants, `d9a7f4b` |
 | Four-state reset and clamp tests | no unknown at the ports | pass on RTL | `make xcheck`, `b93ed22` |
-| Clock 900 MHz at SS, setup | WNS 0 (about -55 ps at placement) | -227 ps after placement repair, ideal clock | run 2, `a897291` |
-| Hold at SS after placement | 0 | +3.9 ps | run 2, `a897291` |
-| Hold at FF, clock tree, routing, DRC, LVS | clean | not run | |
-| SLVT share | at most 32% of cells | 11.7% | run 2, `a897291` |
-| Starting utilization | 53%, outline near 3:2 | 52.9% planned, 56.1% after repair; core 273 x 182 um | run 2, `a897291` |
+| Clock 900 MHz at SS, setup | WNS 0 (about -55 ps at placement) | -44.4 ps after placement repair, ideal clock | run 4, `d5cd6ed` and `fba955e` |
+| Hold at SS after placement | 0 | +37.7 ps | run 4, `d5cd6ed` and `fba955e` |
+| Clock tree | skew within the uncertainty | 241 ps skew, 2,947 hold violations | run 3, `77b999d` and `434f33f` |
+| Routing | no overflow, no marker | no overflow at global route; 26,376 markers after the first detailed pass, not finished | run 3 |
+| Hold at FF, DRC, LVS | clean | not run | |
+| SLVT share | at most 32% of cells | 14.0% | run 4, `d5cd6ed` and `fba955e` |
+| Starting utilization | 53%, outline near 3:2 | 52.9% planned, 56.7% after repair; core 273 x 182 um | run 4, `d5cd6ed` |
 | Static IR drop | 2.4% at full AV1 load | not run | |
-| Idle standard-cell power | at most 15% of full load | not run | |
+| Idle standard-cell power | at most 15% of full load | 9.8% (H.264), 9.8% (HEVC), 9.8% (AVS2), 5.9% (AV1), estimate on the clock-tree netlist with placement parasitics | run 3, `876e7c0` |
+| Scan flush | every chain shifts | 7 of 7 chains on the clock-tree netlist | run 3, `876e7c0` |
 
 ## Lane count
 
@@ -93,20 +96,25 @@ the model tests, `make test`, the two four-state tests and `make ci-place`.
 The design is not signed off, and no full `signoff run` has finished. What
 has run:
 
-* the function checks (`make test`: lock, design, bench, coverage and
-  mutants) pass;
+* the function checks (lock, design, bench, coverage and mutants) pass;
 * the four-state reset test and the four-state clamp and power-return test
-  pass on the RTL; the clamp test has also passed on the netlist of the
-  first three-lane synthesis;
-* the flow has reached placement with timing repair (run 2). Setup misses
-  900 MHz by 227 ps at the slow corner, so the RTL needs the fixes listed in
-  the run record before the clock tree and routing are worth running.
+  pass on the RTL;
+* placement of the retimed RTL (run 4) is 44 ps short of 900 MHz at the
+  slow corner with an ideal clock, on the ring's configuration handshake and
+  the root gates' enable flops;
+* the RTL of run 3 went through the clock tree and global routing. Its clock
+  tree has 241 ps of skew, because the root gates stood far from the clock
+  pin, and detailed routing had not converged when the run was stopped;
+* the scan flush and the idle-power check pass on run 3's clock-tree
+  netlist; `structure`, `equiv` and `crossings` of the sign-off command pass
+  on its placed database.
 
-Not run yet: the clock tree, routing, GDS, the full `signoff run` in both
-modes, gate-level simulation, equivalence, IR drop, idle power and the scan
-flush simulation. The open items stand in `signoff/pending`, and the
-throughput goals there are the four-lane figures of the locked limits, which
-three lanes cannot reach by design.
+Not run yet: a routed database, GDS, the full `signoff run` in both modes,
+gate-level simulation of the final netlist, IR drop, hold at the fast
+corner, and the hand-off views. The open items stand in `signoff/pending`,
+and the throughput goals there are the four-lane figures of the locked
+limits, which three lanes cannot reach by design. RTL freeze has not been
+declared.
 
 The README's figures rest on the typical-only memory views wherever they
 involve memory timing, so they are estimates.

@@ -79,6 +79,127 @@ final: route
 		--outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 		$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-finish
 
+# Timing ECO on the final database, in a work folder of its own, so that the frozen flow's
+# results stay as built. The folder gets copies of the memory views and the synthesized netlist,
+# so that sign-off can read it in place of the flow's (-D work=$(ECO_WORK)).
+ECO_WORK = $(WORK)/eco
+FINAL = $(ECO_WORK)/results/asap7/bobbio_ec/base
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(ECO_WORK)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+ECO_SCRIPTS = flow/eco.tcl flow/fence.tcl flow/legalize.tcl flow/final.tcl constraints/func.sdc
+
+.PHONY: eco
+eco: final
+	$(STAGE) --stage eco --after final --inputs $(ECO_SCRIPTS) flow/config.mk $(FLOW_VALUES) \
+		--outputs $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.spef $(FINAL)/6_final.sdc -- \
+		bash -c 'rm -rf $(ECO_WORK) && mkdir -p $(FINAL) && cp -r $(WORK)/lib $(ECO_WORK)/lib && \
+		cp $(RESULTS)/1_2_yosys.v $(FINAL)/1_2_yosys.v && \
+		$(ECO_ORFS) ECO_SOURCE=$(abspath $(RESULTS)) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco && \
+		cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc && \
+		$(ECO_ORFS) do-6_report do-gds'
+
+# Liberty lists as the flow sets them
+flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+OPENROAD = openroad -threads $(NUM_CORES) -exit -no_splash
+
+# Hand-off views of the final database
+HANDOFF = $(WORK)/handoff
+HANDOFF_VIEWS = handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc
+.PHONY: handoff $(HANDOFF_VIEWS)
+
+handoff: eco
+	$(MAKE) --no-print-directory $(HANDOFF_VIEWS) WORK=$(WORK)
+
+handoff-gds:
+	mkdir -p $(HANDOFF)
+	cp $(FINAL)/6_final.gds $(HANDOFF)/bobbio_ec.gds
+
+handoff-lef:
+	mkdir -p $(HANDOFF)
+	HANDOFF_ODB=$(FINAL)/6_final.odb HANDOFF_OUT=$(HANDOFF)/bobbio_ec.lef $(OPENROAD) flow/handoff_lef.tcl
+
+# One session a corner, since with several corners loaded every model takes the slow corner's
+# clock-to-output
+handoff-liberty:
+	mkdir -p $(HANDOFF)
+	HANDOFF_LIBS="$(call flow_setting,SLOW_LIB_FILES)" HANDOFF_CORNER=slow $(MAKE) --no-print-directory handoff-model
+	HANDOFF_LIBS="$(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,ADDITIONAL_LIBS)" HANDOFF_CORNER=typical \
+		$(MAKE) --no-print-directory handoff-model
+	HANDOFF_LIBS="$(call flow_setting,FAST_LIB_FILES)" HANDOFF_CORNER=fast $(MAKE) --no-print-directory handoff-model
+
+.PHONY: handoff-model
+handoff-model:
+	HANDOFF_ODB=$(FINAL)/6_final.odb HANDOFF_SPEF=$(FINAL)/6_final.spef HANDOFF_SDC=constraints/func.sdc \
+		HANDOFF_OUT=$(HANDOFF)/bobbio_ec_$(HANDOFF_CORNER).lib $(OPENROAD) flow/handoff_liberty.tcl
+
+handoff-netlist:
+	mkdir -p $(HANDOFF)
+	HANDOFF_ODB=$(FINAL)/6_final.odb HANDOFF_OUT=$(HANDOFF) $(OPENROAD) flow/handoff_netlist.tcl
+
+# The kit has one set of extraction rules, so one SPEF serves every corner
+handoff-spef:
+	mkdir -p $(HANDOFF)
+	cp $(FINAL)/6_final.spef $(HANDOFF)/bobbio_ec.spef
+
+# Constraints by mode, written out with the tree built, so that they stand without the
+# sign-off helpers that the committed files source
+handoff-sdc:
+	mkdir -p $(HANDOFF)
+	for mode in func scan; do \
+		HANDOFF_ODB=$(FINAL)/6_final.odb HANDOFF_SPEF=$(FINAL)/6_final.spef HANDOFF_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
+		HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_OUT=$(HANDOFF)/bobbio_ec_$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
+	done
+
+# Own checks of the final database and netlist
+ROUTED_ODB ?= $(FINAL)/6_final.odb
+CLOCK_ODB ?= $(FINAL)/6_final.odb
+CLOCK_SPEF ?= $(FINAL)/6_final.spef
+.PHONY: check-routed slvt-share clock-report scan-flush idle-power
+
+check-routed:
+	$(PYTHON) scripts/check_floorplan.py --odb $(ROUTED_ODB) --config flow/config.mk --routed
+
+slvt-share:
+	SLVT_ODB=$(ROUTED_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+clock-report:
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+		CLOCK_LIBS="$(call flow_setting,SLOW_LIB_FILES)" $(OPENROAD) scripts/clock_report.tcl
+
+scan-flush:
+	bash scripts/scan_flush.sh $(FINAL)/6_final.v
+
+idle-power:
+	$(PYTHON) scripts/idle_power.py $(FINAL)/6_final.v
+
+# Everything from a clean checkout to GDS, the sign-off command and the own scripts. Every step
+# runs even after a failure, and the summary lists them all.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_LOGS ?= build/signoff/scripts
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); summary=(); failed=0; \
+	step() { \
+		name=$$1; shift; echo "signoff: $$name"; \
+		if "$$@" 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log; then summary+=("PASS  $$name"); \
+		else summary+=("FAIL  $$name"); failed=1; fi; \
+	}; \
+	verdict() { signoff run signoff/bobbio_ec.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) -D work=$(ECO_WORK) 2>&1 | \
+		tee $(SIGNOFF_LOGS)/verdict.txt && tail -1 $(SIGNOFF_LOGS)/verdict.txt | grep -q '^SIGNOFF PASS'; }; \
+	step flow $(MAKE) --no-print-directory eco WORK=$(WORK); \
+	step handoff $(MAKE) --no-print-directory $(HANDOFF_VIEWS) WORK=$(WORK); \
+	step signoff-run verdict; \
+	step check-routed $(MAKE) --no-print-directory check-routed WORK=$(WORK); \
+	step slvt-share $(MAKE) --no-print-directory slvt-share WORK=$(WORK); \
+	step clock-report $(MAKE) --no-print-directory clock-report WORK=$(WORK); \
+	step reset-xcheck bash scripts/reset_xcheck.sh; \
+	step clamp-xcheck bash scripts/clamp_xcheck.sh --netlist $(FINAL)/6_final.v; \
+	step scan-flush $(MAKE) --no-print-directory scan-flush WORK=$(WORK); \
+	step idle-power $(MAKE) --no-print-directory idle-power WORK=$(WORK); \
+	echo; echo "signoff summary (logs in $(SIGNOFF_LOGS))"; \
+	for line in "$${summary[@]}"; do echo "  $$line"; done; \
+	exit $$failed
+
 # Floorplan and scan targets on the globally placed database, and on the legalized one
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb --config flow/config.mk

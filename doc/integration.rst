@@ -168,27 +168,90 @@ routing                No chip routing over the block, which uses M1 to M9.
 Hand-off views
 --------------
 
-Each view is built by a ``make`` target of the repository. The files are
-written under ``build/``, and the README gives the target names.
+The views are written from the final database, which is the routed design
+after the timing ECO described below. ``make handoff`` builds the flow as far
+as needed and writes every view into ``build/flow/handoff/``. Each view also
+has a target of its own, which reads the final database as it stands. No
+routed database has been completed yet, so these targets have not run to
+their end, and no view has been delivered.
 
-=====================  ===========================================================================
-View                   Use
-=====================  ===========================================================================
-GDS                    layout for chip assembly
-LEF                    abstract with pins, obstructions and power pins, for chip floorplan and
-                       routing
-Liberty                timing model of the block, extracted from the routed design
-netlist                gate-level Verilog for simulation, equivalence and LVS
-SPEF                   extracted parasitics of the block
-SDC                    constraints of the block, by mode (``func`` and ``scan``)
-UPF                    power intent, in ``upf/``
-=====================  ===========================================================================
+=============  ==========================  ========================================  ==================
+View           File                        Content                                   Target
+=============  ==========================  ========================================  ==================
+GDS            ``bobbio_ec.gds``           layout for chip assembly                  ``handoff-gds``
+LEF            ``bobbio_ec.lef``           abstract with pins and power pins, every  ``handoff-lef``
+                                           used layer obstructed over the block
+Liberty        ``bobbio_ec_slow.lib``,     timing model for each corner, extracted   ``handoff-liberty``
+               ``bobbio_ec_typical.lib``,  from the routed design
+               ``bobbio_ec_fast.lib``
+netlist        ``bobbio_ec.v``             logic cells only, for simulation and      ``handoff-netlist``
+                                           equivalence
+netlist        ``bobbio_ec_power.v``       every cell with its supply pins, taps     ``handoff-netlist``
+                                           and fill included, for LVS
+SPEF           ``bobbio_ec.spef``          extracted parasitics                      ``handoff-spef``
+SDC            ``bobbio_ec_func.sdc``,     constraints by mode                       ``handoff-sdc``
+               ``bobbio_ec_scan.sdc``
+UPF            ``upf/``                    power intent, in the repository
+=============  ==========================  ========================================  ==================
+
+Each Liberty model is written in an OpenROAD session that holds only its own
+corner, because a session with several corners gives every model the slow
+corner's clock-to-output. The models are written without the input driving
+cell of the functional constraints, so that your own drivers are not counted
+twice, and they include the clock latency inside the block. The kit has one
+set of extraction rules, so the one SPEF file serves every corner. The SDC
+files are written from the final database with every value resolved, so the
+port delays refer to the registers' mean clock arrival as built and need none
+of the sign-off helpers that the constraint files in ``constraints/`` read.
 
 Every timing arc that involves a memory rests on the kit's typical-only memory
 views with a 10% derate, and all memory power on fixed estimates of 3.0 mW
 per CDF store and 1.5 mW per context store. Treat those figures as estimates.
 Whether the block is signed off, and the measured results, are stated in the
 README.
+
+Timing ECO and sign-off run
+---------------------------
+
+``make eco`` runs after ``make final`` and repairs the setup and hold
+violations that remain on the routed design. It reads the final database
+with extracted parasitics at both corners. If nothing fails, it reports
+"nothing to do" and passes the database through unchanged. Otherwise it
+removes the fill and every signal wire, repairs timing against the global
+route, legalizes through the AV1 fence hook, and routes every signal net
+again. The ECO writes into ``build/flow/eco/``, and the stock final report
+and GDS steps then write the ``6_final`` files there. The results of
+``make final`` stay as they were built.
+
+``make signoff`` runs every step from a clean checkout and prints a summary
+with one line for each step. It exits with an error if any step fails, but it
+runs them all.
+
+=================  ==============================================================================
+Step               What it runs
+=================  ==============================================================================
+flow               ``make eco``: the flow to GDS and the timing ECO
+handoff            every hand-off view
+signoff-run        ``signoff run signoff/bobbio_ec.toml`` on the ECO's results, which passes only
+                   on SIGNOFF PASS
+check-routed       ``scripts/check_floorplan.py --routed``: utilization, keep-outs, pin sides,
+                   macro orientation, signal wires on M2 to M7, supply straps on M8 and M9 with
+                   cell rails on M1 and M2, and the rail of every cell, tap and fill cell by its
+                   position inside or outside the AV1 fence
+slvt-share         ``scripts/slvt_share.tcl``: SLVT at most 32% of the cells
+clock-report       ``scripts/clock_report.tcl``: insertion delay and skew at the slow corner by
+                   clock and by group, the AV1 clock buffers in the fence, and the root gates
+                   beside the clock pin with their enable flops
+reset-xcheck       the four-state reset test on the RTL
+clamp-xcheck       the four-state clamp and power-return test on the final netlist
+scan-flush         the scan shift simulation through every chain on the final netlist
+idle-power         idle against full-load standard-cell power on the final netlist
+=================  ==============================================================================
+
+The clock report takes its limits from ``CLOCK_SKEW_LIMIT`` (60 ps),
+``CLOCK_INSERTION_LIMIT`` (400 ps) and ``CLOCK_GATE_DISTANCE`` (10 um). For
+a database before routing, give it ``CLOCK_ODB`` and an empty ``CLOCK_SPEF``,
+and it estimates the parasitics from the placement.
 
 Known limits
 ------------

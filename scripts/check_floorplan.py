@@ -114,12 +114,65 @@ def clock_port(iterm):
     return ""
 
 
+def routed_signal_wires(block, settings, dbu):
+    # Read every signal wire: segment length by layer, and the layers that each via joins
+    import odb
+    names = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    low, high = settings.get("MIN_ROUTING_LAYER", "M2"), settings.get("MAX_ROUTING_LAYER", "M7")
+    allowed = names[names.index(low):names.index(high) + 1]
+    length = {}
+    via_layers = set()
+    outside = []
+    unrouted = []
+    routed = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+            continue
+        wire = net.getWire()
+        if wire is None:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+                unrouted.append(plain(net.getName()))
+            continue
+        routed += 1
+        wrong = False
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while paths.getNextShape(item):
+                shape = item.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    pair = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+                    via_layers.add(pair)
+                    wrong = wrong or pair[1] not in allowed
+                else:
+                    layer = shape.getTechLayer().getName()
+                    length[layer] = length.get(layer, 0.0) + max(shape.getDX(), shape.getDY()) / dbu
+                    wrong = wrong or layer not in allowed
+        if wrong:
+            outside.append(plain(net.getName()))
+    print(f"  {routed} signal nets routed, wire length by layer (um):")
+    for layer in names:
+        if layer in length:
+            print(f"    {layer:4} {length[layer]:12.0f}")
+    print(f"  vias join {', '.join(f'{a}-{b}' for a, b in sorted(via_layers, key=lambda pair: names.index(pair[0])))}")
+    check(routed > 0 and not unrouted, f"every signal net with two or more pins has wires ({len(unrouted)} without)"
+          + (f": {unrouted[:5]}" if unrouted else ""))
+    check(not outside, f"signal wires on {low} to {high} only, vias no higher ({len(outside)} nets outside)"
+          + (f": {outside[:5]}" if outside else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--config", required=True, help="flow settings, flow/config.mk")
     parser.add_argument("--legal", action="store_true", help="cells are legalized: check them against keep-outs too")
+    parser.add_argument("--routed", action="store_true",
+                        help="routed database: read the wires, and count the rails of every cell, tap and fill cell")
     args = parser.parse_args()
+    args.legal = args.legal or args.routed
 
     # Run inside OpenROAD's Python, which has the database reader
     try:
@@ -151,10 +204,19 @@ def main():
     check(PLAN["aspect"][0] <= aspect <= PLAN["aspect"][1], f"core aspect {aspect:.3f} within {PLAN['aspect']}")
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
     cells = [inst for inst in insts if not inst.getMaster().isBlock()]
-    macro_area = sum(um(m.getMaster().getWidth(), dbu) * um(m.getMaster().getHeight(), dbu) for m in macros)
-    cell_area = sum(um(c.getMaster().getWidth(), dbu) * um(c.getMaster().getHeight(), dbu) for c in cells)
+
+    def area(items):
+        return sum(um(i.getMaster().getWidth(), dbu) * um(i.getMaster().getHeight(), dbu) for i in items)
+
+    # Fill and decap (CORE SPACER) fill the rows after routing and are left out of the utilization
+    fill = [c for c in cells if c.getMaster().getType() == "CORE_SPACER"]
+    fill_ids = set(c.getId() for c in fill)
+    logic = [c for c in cells if c.getId() not in fill_ids]
+    macro_area = area(macros)
+    cell_area = area(logic)
     utilization = 100.0 * (macro_area + cell_area) / (core_w * core_h)
-    print(f"  {len(cells)} cells of {cell_area:.0f} um2, {len(macros)} macros of {macro_area:.0f} um2")
+    print(f"  {len(logic)} cells of {cell_area:.0f} um2, {len(macros)} macros of {macro_area:.0f} um2, "
+          f"{len(fill)} fill and decap cells of {area(fill):.0f} um2")
     check(PLAN["utilization_pct"][0] <= utilization <= PLAN["utilization_pct"][1],
           f"utilization {utilization:.1f}% within {PLAN['utilization_pct']}% (cells, taps and macros over the core)")
     unplaced = [c.getName() for c in cells if not c.isPlaced()]
@@ -245,6 +307,36 @@ def main():
                 wrong_supply.append(f"{inst.getName()}/{iterm.getMTerm().getName()} on {net.getName() if net else 'nothing'}")
     check(not wrong_supply, f"every supply pin on its rail: VDD_AV1 in the fence, VDD outside, VSS everywhere "
           f"({len(wrong_supply)} wrong)" + (f": {wrong_supply[:4]}" if wrong_supply else ""))
+
+    # Count the rails of every instance by where it stands, fill and taps included
+    if args.routed:
+        section("AV1 rails by position")
+        kinds = ("cells", "taps", "fill", "macros")
+        counts = {(side, kind, rail): 0 for side in ("inside", "outside") for kind in kinds for rail in ("VDD_AV1", "other")}
+        misplaced = []
+        for inst in insts:
+            master = inst.getMaster()
+            kind = ("macros" if master.isBlock() else "taps" if master.getType() == "CORE_WELLTAP"
+                    else "fill" if master.getType() == "CORE_SPACER" else "cells")
+            side = "inside" if centre_inside(inst) else "outside"
+            rails = {iterm.getNet().getName() if iterm.getNet() else "nothing"
+                     for iterm in inst.getITerms() if iterm.getMTerm().getSigType() == "POWER"}
+            rail = "VDD_AV1" if rails == {"VDD_AV1"} else "other"
+            counts[(side, kind, rail)] += 1
+            if (side == "inside") != (rail == "VDD_AV1"):
+                misplaced.append(f"{plain(inst.getName())} {side} on {sorted(rails)}")
+        print(f"  {'':8} {'':10} {'on VDD_AV1':>11} {'on others':>10}")
+        for side in ("inside", "outside"):
+            for kind in kinds:
+                print(f"  {side:8} {kind:10} {counts[(side, kind, 'VDD_AV1')]:>11} {counts[(side, kind, 'other')]:>10}")
+        inside_total = sum(counts[("inside", kind, rail)] for kind in kinds for rail in ("VDD_AV1", "other"))
+        inside_wrong = sum(counts[("inside", kind, "other")] for kind in kinds)
+        outside_wrong = sum(counts[("outside", kind, "VDD_AV1")] for kind in kinds)
+        check(inside_total > 0 and inside_wrong == 0,
+              f"every cell, tap, fill cell and macro inside the fence on VDD_AV1 ({inside_total} inside, {inside_wrong} not)"
+              + (f": {[m for m in misplaced if ' inside ' in m][:4]}" if inside_wrong else ""))
+        check(outside_wrong == 0, f"nothing outside the fence on VDD_AV1 ({outside_wrong})"
+              + (f": {[m for m in misplaced if ' outside ' in m][:4]}" if outside_wrong else ""))
 
     # Macros
     section("Macros")
@@ -372,26 +464,38 @@ def main():
                 layer = box.getTechLayer().getName()
                 long_side = max(um(box.getDX(), dbu), um(box.getDY(), dbu))
                 kind = "rail" if layer in PLAN["rail_layers"] else "strap" if long_side > 3.0 else "pad"
-                strap_layers.setdefault((kind, layer), 0)
-                strap_layers[(kind, layer)] += 1
-    straps = sorted({layer for (kind, layer) in strap_layers if kind == "strap"})
-    print(f"  supply straps on {straps}, rails on {sorted({l for (k, l) in strap_layers if k == 'rail'})}")
+                key = (net.getName(), kind, layer)
+                strap_layers[key] = strap_layers.get(key, 0) + 1
+    straps = sorted({layer for (_, kind, layer) in strap_layers if kind == "strap"})
+    print(f"  supply straps on {straps}, rails on {sorted({l for (_, k, l) in strap_layers if k == 'rail'})}")
     check(straps and set(straps) <= set(PLAN["supply_strap_layers"]), "supply straps on M8 and M9 only")
-    routed_high = []
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-            continue
-        decoder = odb.dbWireDecoder()
-        decoder.begin(net.getWire())
-        while True:
-            opcode = decoder.next()
-            if opcode == odb.dbWireDecoder.END_DECODE:
-                break
-            layer = decoder.getLayer()
-            if layer is not None and layer.getName() not in PLAN["signal_layers"]:
-                routed_high.append(net.getName())
-                break
-    check(not routed_high, "signal wires on M1 to M7 only" + (f": {routed_high[:5]}" if routed_high else ""))
+    if args.routed:
+        # Each rail needs its own straps on both top layers and its own cell rails
+        for name in ("VDD", "VDD_AV1", "VSS"):
+            own = {(kind, layer): count for (net, kind, layer), count in strap_layers.items() if net == name}
+            summary = ", ".join(f"{count} {kind}s on {layer}" for (kind, layer), count in sorted(own.items()))
+            print(f"  {name}: {summary or 'no wires'}")
+            check(all(own.get(("strap", layer), 0) > 0 for layer in PLAN["supply_strap_layers"]),
+                  f"{name} has straps on {' and '.join(PLAN['supply_strap_layers'])}")
+            check(any(own.get(("rail", layer), 0) > 0 for layer in PLAN["rail_layers"]),
+                  f"{name} has cell rails on {' or '.join(PLAN['rail_layers'])}")
+        routed_signal_wires(block, settings, dbu)
+    else:
+        routed_high = []
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+                continue
+            decoder = odb.dbWireDecoder()
+            decoder.begin(net.getWire())
+            while True:
+                opcode = decoder.next()
+                if opcode == odb.dbWireDecoder.END_DECODE:
+                    break
+                layer = decoder.getLayer()
+                if layer is not None and layer.getName() not in PLAN["signal_layers"]:
+                    routed_high.append(net.getName())
+                    break
+        check(not routed_high, "signal wires on M1 to M7 only" + (f": {routed_high[:5]}" if routed_high else ""))
 
     # Scan chains
     section("Scan chains")

@@ -84,10 +84,14 @@ with pytest.
 | `make xcheck` | the four-state reset test and the four-state clamp and power-return test |
 | `make place` | the flow through placement with timing repair |
 | `make final` | the flow to GDS (written, not yet run to its end) |
+| `make eco` | the timing ECO on the final database (written, not yet run) |
+| `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and SDC by mode into `build/flow/handoff` (written, not yet run) |
+| `make signoff` | the flow from a clean checkout, the ECO, the hand-off views, the full `signoff run` and every own script, with a summary (written, not yet run) |
+| `make clock-report`, `make check-routed`, `make slvt-share`, `make scan-flush`, `make idle-power` | the project's own checks of the final database and netlist |
 
 The flow's work folder is `build/flow`, and each stage is redone only when
-the content of its inputs changes. There is no `make signoff` target and no
-target for the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) yet.
+the content of its inputs changes. The project's own checks are described in
+`doc/checks.rst`.
 `.ci/run` is the continuous-integration script; it installs pytest and runs
 the model tests, `make test`, the two four-state tests and `make ci-place`.
 

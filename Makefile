@@ -27,7 +27,7 @@ RTL = $(wildcard rtl/*.sv)
 FLOOR_SCRIPTS = flow/pins.tcl flow/floorplan.tcl flow/fence.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_fence.tcl
 PLACE_SCRIPTS = flow/fence.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/scan_order.py flow/legalize.tcl
 CTS_SCRIPTS = flow/fence.tcl flow/legalize.tcl flow/cts.tcl flow/post_cts.tcl constraints/func.sdc
-ROUTE_SCRIPTS = flow/fence.tcl flow/legalize.tcl
+ROUTE_SCRIPTS = flow/fence.tcl flow/legalize.tcl flow/global_route.tcl
 FINAL_SCRIPTS = flow/fence.tcl flow/final.tcl
 
 .PHONY: views synth floorplan gplace place cts route final signoff-early ci-place check-floorplan check-place
@@ -51,11 +51,14 @@ floorplan: synth
 		bash -c 'cp constraints/func.sdc $(RESULTS)/1_synth.sdc && \
 		$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-floorplan'
 
-# Global placement alone, for CI
+# Global placement alone, for CI. QUICK_PLACE=1 turns off the timing- and routability-driven
+# passes, which take most of the placer's hour and change none of CI's checks.
+QUICK_PLACE ?=
 gplace: floorplan
 	$(STAGE) --stage gplace --after floorplan --inputs $(PLACE_SCRIPTS) flow/config.mk $(FLOW_VALUES) \
-		--outputs $(RESULTS)/3_3_place_gp.odb -- \
-		$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+		"quick_place=$(QUICK_PLACE)" --outputs $(RESULTS)/3_3_place_gp.odb -- \
+		$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(if $(QUICK_PLACE),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0) \
+		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Placement with repair; the repaired database goes on to the clock tree
 place: gplace
@@ -193,7 +196,8 @@ signoff:
 	step slvt-share $(MAKE) --no-print-directory slvt-share WORK=$(WORK); \
 	step clock-report $(MAKE) --no-print-directory clock-report WORK=$(WORK); \
 	step reset-xcheck bash scripts/reset_xcheck.sh; \
-	step clamp-xcheck bash scripts/clamp_xcheck.sh --netlist $(FINAL)/6_final.v; \
+	step clamp-xcheck-rtl bash scripts/clamp_xcheck.sh --work build/clamp_xcheck_rtl; \
+	step clamp-xcheck-netlist bash scripts/clamp_xcheck.sh --netlist $(FINAL)/6_final.v --work build/clamp_xcheck_netlist; \
 	step scan-flush $(MAKE) --no-print-directory scan-flush WORK=$(WORK); \
 	step idle-power $(MAKE) --no-print-directory idle-power WORK=$(WORK); \
 	echo; echo "signoff summary (logs in $(SIGNOFF_LOGS))"; \
@@ -212,7 +216,8 @@ signoff-early:
 	signoff run signoff/bobbio_ec.toml --early $(RESULTS)/3_3_place_gp.odb -D work=$(WORK)
 
 # CI: the flow through global placement, then its checks
-ci-place: gplace
+ci-place:
+	$(MAKE) --no-print-directory gplace WORK=$(WORK) QUICK_PLACE=1
 	$(MAKE) --no-print-directory check-floorplan WORK=$(WORK)
 	$(MAKE) --no-print-directory signoff-early WORK=$(WORK)
 

@@ -259,9 +259,19 @@ def main():
     av1_cells = [c for c in cells if c.getName().startswith("u_av1/")]
     missing = [c.getName() for c in av1_cells if c.getId() not in members]
     check(not missing, f"every standard cell of u_av1 is in the group ({len(av1_cells)} cells, {len(missing)} missing)")
+
+    def in_domain(inst):
+        return inst.getId() in members or (inst.getMaster().isBlock() and inst.getName().startswith("u_av1/"))
+
+    def between_members(inst):
+        # A gate clone that repair made between u_av1 cells: every driver and load in the domain
+        pins = [iterm for net in signal_nets(inst, True) + signal_nets(inst, False) for iterm in net.getITerms()
+                if iterm.getInst().getId() != inst.getId()]
+        return bool(pins) and all(in_domain(iterm.getInst()) for iterm in pins)
+
     strangers = [i.getName() for i in group.getInsts()
-                 if not i.getName().startswith("u_av1/") and not is_buffer(i.getMaster())] if group else []
-    check(not strangers, f"the group holds only u_av1 cells and buffers on their nets ({len(strangers)} others)"
+                 if not i.getName().startswith("u_av1/") and not is_buffer(i.getMaster()) and not between_members(i)] if group else []
+    check(not strangers, f"the group holds only u_av1 cells, buffers on their nets and clones between them ({len(strangers)} others)"
           + (f": {strangers[:5]}" if strangers else ""))
 
     def centre_inside(inst):

@@ -89,6 +89,11 @@ A reset acts on the first rising edge of its clock at which it is asserted.
 From that edge on, the ports behind it are not ready and not valid, and a
 transfer on that first edge is discarded.
 
+After ``rst_n`` rises, no lane takes a word on the first four rising edges of
+``clk``. The synchronizer releases the core on the second edge, the
+configuration load that follows a core reset can end on the third at the
+earliest, and ``se_ready`` rises on the fourth.
+
 The context and CDF memories are not cleared by any reset. Their contents are
 undefined after power-on and after the AV1 domain has been powered down, and
 you must load them before use.
@@ -432,7 +437,9 @@ is known only after its prefix has been decoded. After an AVS2 TERM of 1 the
 lane takes no word for one cycle while the flush leaves the coder.
 
 Every accepted SE, RAW, TERM or SYM word reaches its lane's range update
-within five clock cycles of the edge on which it was accepted. ``se_ready`` is
+within five clock cycles of the edge on which it was accepted. In H.264, HEVC
+and AVS2 the first range update of a word comes exactly five edges after its
+acceptance, and each further group of the word one edge later. ``se_ready`` is
 low whenever a word accepted on that edge could wait longer. With ``bs_ready``
 high, each lane therefore sustains 0.9 Gbin/s of one-regular-bin words and
 0.45 Gsymbol/s of AV1 symbols at 900 MHz, and three lanes 2.7 Gbin/s and

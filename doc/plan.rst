@@ -410,13 +410,16 @@ Run                        Content
 =========================  ==========================================================================
 +test=h264                 configure H.264 over the ring and code case ``h264`` on every lane
 +test=hevc                 case ``hevc``
-+test=avs2                 case ``avs2``
++test=avs2                 case ``avs2``, then case ``avs2_flush`` (a TERM of 1 between words of
+                           every class) at full rate, with gaps and long ``bs_ready`` stretches,
+                           and with short ``bs_ready`` gaps
 +test=av1                  case ``av1``, including a CDF dump
 +test=stress +seed=1       the four format cases in turn, reconfigured over the ring, with random
                            ``se_valid`` gaps and random ``bs_ready`` with long low stretches
 +test=resets               core reset alone and ring reset alone in mid-traffic, an access in the
                            first cycle after each, a ring reset during a pending load, both resets
-                           together
+                           together, and a core reset released just after a rising edge with a
+                           load request waiting
 +test=ring                 register map, packets for other nodes or already served, ``ring_out``
                            back-pressure
 +test=av1_power            power-down sequence, an AV1 word held while isolated, power-up with
@@ -430,7 +433,10 @@ Run                        Content
 =========================  ==========================================================================
 
 An assertion in ec_lane checks the five-cycle latency of every accepted word
-in every run. The project's own scripts cover what sign-off does not measure:
+in every run. At the ports, the testbench checks in every run that a BAC word
+is not taken while the words before it would hold its first range update past
+five cycles, that no word is taken on the edge after an AVS2 TERM of 1, and
+that no word is taken on the first four edges after ``rst_n`` rises. The project's own scripts cover what sign-off does not measure:
 the SLVT share, idle power in each format, the four-state clamp and
 power-return simulation, the four-state reset simulation, a scan shift through
 every chain, and the placed design's utilization, pin sides, keep-outs, macro

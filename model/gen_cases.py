@@ -281,6 +281,60 @@ def avs2_long_run(rng, ctx):
     return words
 
 
+def golomb_type(word):
+    """SE words with an Exp-Golomb part, whose group count the lane learns late."""
+    name, fields = decode(word)
+    if name != "SE":
+        return False
+    kind, param, value = fields["kind"], fields["param"], fields["value"]
+    if kind == EGK:
+        return True
+    if kind == UEGK:
+        return value >= (param & 15)
+    return kind == REM and value >= (4 << (param & 7))
+
+
+def flush_neighbours(rng, kinds, ctx_span, repeats=2):
+    """AVS2 TERM 1 between words of every class: one-cycle and longer SE and
+    RAW words, Exp-Golomb words, CTX_LOAD, TERM 0, another TERM 1 (an empty
+    slice) and words that the format ignores."""
+    forms = word_forms(rng, kinds, ctx_span)
+    classes = {
+        "single": [word for word in forms if word_groups(word) == 1 and not golomb_type(word)],
+        "longer": [word for word in forms if word_groups(word) > 1 and not golomb_type(word)],
+        "golomb": [word for word in forms if golomb_type(word)],
+        "raw": [random_raw(rng, count) for count in range(1, 17)],
+    }
+
+    def pick(name):
+        if name == "load":
+            return ctx_load(rng.randrange(ctx_span), random_state(rng, AVS2))
+        if name == "term0":
+            return term(0)
+        if name == "term1":
+            return term(1)
+        if name == "ignored":
+            return rng.choice(ignored_words(rng, AVS2))
+        return rng.choice(classes[name])
+
+    names = sorted(classes) + ["load", "term0", "term1", "ignored"]
+    words = []
+    for before in names:
+        for after in names:
+            for _ in range(repeats):
+                words += [pick(before), term(1), pick(after)]
+    return words + [term(1)]
+
+
+def case_avs2_flush(lanes, seed):
+    result = []
+    for lane in range(lanes):
+        rng = random.Random(f"{seed}-{lane}")
+        commands = flush_neighbours(rng, (FL, TU, TR, EGK, UEGK, REM, TAB), 120)
+        result.append(load_contexts(rng, commands, AVS2) + commands)
+    return result
+
+
 def case_bac(fmt, lanes, seed):
     kinds_h264 = (FL, TU, EGK, UEGK, TAB)
     kinds_all = (FL, TU, TR, EGK, UEGK, REM, TAB)
@@ -544,6 +598,7 @@ CASES = {
     "h264": (H264, lambda lanes: case_bac(H264, lanes, "h264")),
     "hevc": (HEVC, lambda lanes: case_bac(HEVC, lanes, "hevc")),
     "avs2": (AVS2, lambda lanes: case_bac(AVS2, lanes, "avs2")),
+    "avs2_flush": (AVS2, lambda lanes: case_avs2_flush(lanes, "avs2_flush")),
     "av1": (AV1, lambda lanes: case_av1(lanes, "av1")),
     "slices": (HEVC, lambda lanes: case_slices(HEVC, lanes, "slices")),
     "wavefront": (HEVC, lambda lanes: case_wavefront(HEVC, lanes, "wavefront")),

@@ -142,6 +142,7 @@ module bobbio_ec_tb;
   logic             iso_hold_check = 1'b0;
   logic             rate_check = 1'b0;
   logic             av1_active = 1'b0;
+  int               active_format = FORMAT_H264;
   int               idle_expect = -1;
   int               errors = 0;
 
@@ -295,6 +296,39 @@ module bobbio_ec_tb;
       end
     end
 
+    // Check BAC acceptance against the earliest schedule of range updates.
+    // A word passes three registers before its first group, so its first
+    // range update comes five edges after acceptance at the earliest, and
+    // every group takes a cycle. A word taken while earlier words hold the
+    // coder past its own limit breaks the latency rule. After an AVS2 TERM of
+    // 1 no word at all is taken at the next edge.
+    int group_free = 0;
+    int flush_cycle = -2;
+
+    always @(posedge clk) begin
+      int earliest;
+      int cycles;
+      logic avs2;
+      avs2 = active_format == FORMAT_AVS2;
+      if (!rst_n || av1_active) begin
+        group_free <= 0;
+        flush_cycle <= -2;
+      end else if (se_valid[g] && se_ready[g]) begin
+        if (checking && cycle == flush_cycle + 1)
+          report($sformatf("command %0d %h taken at the edge after an AVS2 TERM of 1", sent, word));
+        cycles = bac_cycles(word, avs2);
+        if (cycles > 0) begin
+          earliest = (group_free > cycle + 5) ? group_free : cycle + 5;
+          if (checking && earliest > cycle + 5)
+            report($sformatf("command %0d %h taken while earlier words hold the range update until cycle %0d, %0d cycles after it",
+                             sent, word, earliest, earliest - cycle));
+          group_free <= earliest + cycles;
+        end
+        if (avs2 && word[39:36] == 4'b1001 && word[0])
+          flush_cycle <= cycle;
+      end
+    end
+
     // Count the edges at which a waiting word is refused
     int refused = 0;
 
@@ -410,6 +444,21 @@ module bobbio_ec_tb;
     end
   end
 
+  // The synchronizer releases the core at the second edge after rst_n rises,
+  // the configuration load is taken at the next edge at the earliest, and
+  // se_ready is a flop that follows it one edge later. No word can therefore
+  // be taken at the first four edges after the release.
+  int release_errors = 0;
+
+  always @(posedge clk) begin
+    if (checking && rst_n && release_edges < 4 && se_ready !== '0) begin
+      release_errors <= release_errors + 1;
+      if (release_errors < REPORT_LIMIT)
+        $display("bench: ERROR se_ready is %b at edge %0d after the core reset was released (cycle %0d)",
+                 se_ready, release_edges + 1, cycle);
+    end
+  end
+
   always @(posedge clk) begin
     if (checking && rst_n && reset_edges == 0 && idle_expect >= 0 && pwr_av1_idle !== idle_expect[0]) begin
       idle_errors <= idle_errors + 1;
@@ -436,7 +485,7 @@ module bobbio_ec_tb;
 
   function automatic int total_errors();
     int sum;
-    sum = errors + idle_errors + u_ring.errors;
+    sum = errors + idle_errors + release_errors + u_ring.errors;
     for (int l = 0; l < LANES; l++)
       sum += lane_error_count[l];
     return sum;
@@ -601,6 +650,7 @@ module bobbio_ec_tb;
     u_ring.poll_register(REG_ACTIVE, 16'h0003, 16'(format), 20, "active format");
     u_ring.poll_register(REG_STATUS, 16'h0003, 16'h0002, 20, "configured");
     note($sformatf("format %0d active", format));
+    active_format = format;
     av1_active = format == FORMAT_AV1;
     if (format == FORMAT_AV1 || pwr_av1_iso == 1'b0)
       expect_idle_for(format);
@@ -819,6 +869,16 @@ module bobbio_ec_tb;
     summarize(baseline);
   endtask
 
+  // AVS2 slice ends between words of every class, at full rate and then
+  // with gaps and bs_ready stretches
+  task automatic test_avs2();
+    run_case("avs2", 0, 0, 4000);
+    note("avs2: TERM 1 between words of every class");
+    run_case("avs2_flush", 0, 0, 4000);
+    run_case("avs2_flush", 30, 1, 6000);
+    run_case("avs2_flush", 0, 2, 6000);
+  endtask
+
   task automatic test_slices();
     int ends;
     run_case("slices", 0, 2, 4000);
@@ -1019,6 +1079,7 @@ module bobbio_ec_tb;
   task automatic test_resets();
     int baseline;
     int loads;
+    int ready_edge;
     int release_limit [LANES];
 
     note("resets: core reset alone during reset_a");
@@ -1094,6 +1155,7 @@ module bobbio_ec_tb;
     u_ring.expect_packet(8'h00, REG_ID, 8'h00, 8'h00, {8'h40, REG_ID, ID_VALUE[7:0], ID_VALUE[15:8]});
     u_ring.poll_register(REG_STATUS, 16'h0003, 16'h0002, 20, "default configuration after both resets");
     u_ring.check_register(REG_ACTIVE, 16'h0003, 16'h0000, "default format after both resets");
+    active_format = FORMAT_H264;
     av1_active = 1'b0;
     u_ring.check_register(REG_CONFIG, 16'hFFFF, 16'h0000, "CONFIG after both resets");
     u_ring.check_register(REG_CONTROL, 16'hFFFF, 16'h0000, "CONTROL after both resets");
@@ -1129,6 +1191,37 @@ module bobbio_ec_tb;
     u_ring.poll_register(REG_CONFIG, 16'hFFFF, 16'h0000, 20, "CONFIG reset after the kept load");
     u_ring.poll_register(REG_STATUS, 16'h0007, 16'h0006, 20, "STATUS after the kept load");
     expect_idle_for(FORMAT_AVS2);
+
+    // Release rst_n just after a rising edge, with the ring's request for a
+    // load already waiting, so that the load can follow the release at once
+    note("resets: core reset alone, released in the high phase of clk");
+    configure(FORMAT_HEVC);
+    start_lanes();
+    while (sent_count[0] < command_count[0] / 2)
+      step(1);
+    assert_core_reset();
+    note("core reset asserted");
+    restart_lanes();
+    repeat (8)
+      @(posedge ring_clk);
+    @(posedge clk);
+    #(0.2ns);
+    baseline = total_errors();
+    rst_n = 1'b1;
+    compare_on = '1;
+    drive_on = '1;
+    note("core reset released 0.2 ns after a rising edge, reset_b presented at once");
+    ready_edge = 0;
+    do begin
+      @(posedge clk);
+      ready_edge++;
+      @(negedge clk);
+    end while (se_ready[0] !== 1'b1 && ready_edge < 200);
+    note($sformatf("se_ready of lane 0 rose at edge %0d after the release", ready_edge));
+    wait_lanes(4000);
+    summarize(baseline);
+    u_ring.poll_register(REG_ACTIVE, 16'h0003, 16'(FORMAT_HEVC), 20, "format loaded again after the core reset");
+    expect_idle_for(FORMAT_HEVC);
   endtask
 
   task automatic test_av1_power();
@@ -1206,8 +1299,10 @@ module bobbio_ec_tb;
     power_on();
 
     case (test_name)
-      "h264", "hevc", "avs2":
+      "h264", "hevc":
         run_case(test_name, 0, 0, 4000);
+      "avs2":
+        test_avs2();
       "av1":
         test_av1();
       "stress":

@@ -159,6 +159,15 @@ package ec_tb_pkg;
     return regular + ((bypass > 4) ? (bypass - 1) / 4 : 0);
   endfunction
 
+  // Cycles that a word holds the binarizer in a BAC format: its groups, one
+  // for a TERM and two for an AVS2 TERM of 1, whose flush takes the cycle
+  // after it. 0 for words that the bench does not time.
+  function automatic int bac_cycles(input logic [39:0] word, input logic avs2);
+    if (word[39:36] == 4'b1001)
+      return (avs2 && word[0]) ? 2 : 1;
+    return word_groups(word);
+  endfunction
+
   // Words with an Exp-Golomb part (EGK, UEGK and REM with a suffix), whose
   // group count the lane learns only late, so the word after may wait a cycle
   function automatic logic golomb_type(input logic [39:0] word);

@@ -17,8 +17,8 @@ import binarizer  # noqa: E402
 import cabac  # noqa: E402
 import gen_cases  # noqa: E402
 from bobbio_model import AV1, AVS2, H264, HEVC, Deadlock, run_lanes  # noqa: E402
-from commands import (cdf_addr, cdf_dump, cdf_load, ctx_load, ctx_rest, ctx_save, raw, se,  # noqa: E402
-                      sym, term)
+from commands import (cdf_addr, cdf_dump, cdf_load, ctx_load, ctx_rest, ctx_save, decode, raw,  # noqa: E402
+                      se, sym, term)
 from packer import Packer, bytes_to_bits, words_to_segments  # noqa: E402
 
 # Decoders keep their own references, so a patched encoder table cannot reach them
@@ -764,6 +764,44 @@ def test_ignored_commands_change_nothing():
             noisy.insert(rng.randrange(len(noisy)), word)
         assert run_lanes(fmt, [noisy])[0].words == run_lanes(fmt, [base])[0].words
     progress("ignored words leave every format's output unchanged")
+
+
+def flush_neighbour_class(word):
+    name, fields = decode(word)
+    if name == "SE":
+        return "ignored" if fields["kind"] == binarizer.RESERVED else "se"
+    if name == "TERM":
+        return f"term{fields['value']}"
+    return {"RAW": "raw", "CTX_LOAD": "load"}.get(name, "ignored")
+
+
+def test_avs2_flush_case_neighbours():
+    # every class of word stands before and after an AVS2 TERM 1 in every lane
+    classes = ("se", "raw", "load", "term0", "term1", "ignored")
+    wanted = {(before, after) for before in classes for after in classes}
+    fmt, build = gen_cases.CASES["avs2_flush"]
+    assert fmt == AVS2
+    for lane, commands in enumerate(build(gen_cases.LANES)):
+        found = set()
+        for index in range(1, len(commands) - 1):
+            if commands[index] == term(1):
+                found.add((flush_neighbour_class(commands[index - 1]), flush_neighbour_class(commands[index + 1])))
+        assert wanted <= found, (lane, sorted(wanted - found))
+    progress(f"avs2_flush: {len(wanted)} neighbour pairs of TERM 1 in each of {gen_cases.LANES} lanes")
+
+
+def test_avs2_slice_end_ignores_next_word():
+    # the words of a slice, up to its bs_last, do not depend on the word after its TERM 1
+    rng = random.Random(59)
+    followers = [se(binarizer.FL, 1, 0, 3), raw(0x5A5A, 16), term(0), term(1), ctx_load(3, 0x03FF),
+                 se(binarizer.EGK, 4000, 2, 5), sym(4, 0, 0, 2, 1)]
+    for _ in range(30):
+        slice_words = random_bac_stream(rng, AVS2, rng.randrange(1, 60))
+        alone = run_lanes(AVS2, [slice_words])[0].words
+        for follower in followers:
+            words = run_lanes(AVS2, [slice_words + [follower, term(1)]])[0].words
+            assert words[:len(alone)] == alone
+    progress("AVS2 slice ends are unchanged by the word that follows TERM 1")
 
 
 def test_save_restore_pairing():

@@ -26,7 +26,7 @@ function figures come from the sign-off command's function checks.
 | Range update after acceptance | at most 5 cycles | held by RTL assertions in every bench run | bench, `b93ed22` |
 | Bench | 12 runs pass | 12 of 12 pass | sign-off bench, `d9a7f4b` |
 | Line and branch coverage | 90% | 99.9% and 99.2% | sign-off coverage, `d9a7f4b` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off mutants, `d9a7f4b` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% | sign-off mutants, commit after `ed9938a` |
 | Four-state reset and clamp tests | no unknown at the ports | pass on RTL | `make xcheck`, `b93ed22` |
 | Clock 900 MHz at SS, setup | WNS 0 (about -55 ps at placement) | -44.4 ps after placement repair, ideal clock | run 4, `d5cd6ed` and `fba955e` |
 | Hold at SS after placement | 0 | +37.7 ps | run 4, `d5cd6ed` and `fba955e` |

@@ -10,11 +10,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test pins
-# Hold test mode off in functional mode: the reset synchronizers and clock gates run normally
-set_case_analysis 0 [get_ports test_mode]
+# Hold test mode and scan shift off in functional mode. The flow sets SCAN_PINS_FREE and leaves
+# both free, so that shift paths get hold repair and the test-mode net gets buffered (held
+# constant, it reached the clock gates with 1.17 ns of slew in run 3).
 if {![info exists ::env(SCAN_PINS_FREE)]} {
-  # Hold scan shift off in functional mode. The flow sets SCAN_PINS_FREE and leaves scan_en
-  # free, so that shift paths get hold repair as well.
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -63,10 +63,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch \
   -offset $m8_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories: their M4 supply pins take via stacks from the M9 straps above them
 define_pdn_grid -name memories -macro -cells {fakeram7_256x256 fakeregfile_128x64} -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -cut_pitch 0.1

@@ -2,7 +2,10 @@
 """Scan chain order by location."""
 
 import math
+import re
 import sys
+
+SYNC_FIRST_STAGE = re.compile(r"\.meta(\$|\\?\[|$)")
 
 
 def order_chain(start, flops, bucket=5.0):
@@ -54,6 +57,12 @@ def main():
         for chain in sorted(chains, key=int):
             flops = sorted(chains[chain])
             order, length = order_chain(starts[chain], flops)
+            # End the chain on another flop, since the last one drives scan_out with no mux
+            # between, and a synchronizer's first stage must feed its second stage alone
+            for position in range(len(order) - 1, -1, -1):
+                if not SYNC_FIRST_STAGE.search(flops[order[position]][0]):
+                    order.append(order.pop(position))
+                    break
             for index in order:
                 out.write(f"{chain} {flops[index][0]}\n")
             print(f"scan_order: chain {chain}: {len(flops)} flops, {length:.0f} um between flops")

@@ -164,6 +164,9 @@ def routed_signal_wires(block, settings, dbu):
           + (f": {outside[:5]}" if outside else ""))
 
 
+SYNC_FIRST_STAGE = re.compile(r"\.meta(\$|\\?\[|$)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="placed database")
@@ -578,6 +581,10 @@ def main():
         check(ok, f"chain {chain}: {len(members)} flops from scan_in[{chain}] to scan_out[{chain}], clock {sorted(clocks)}, "
               f"{'VDD_AV1' if want_av1 else 'VDD'}, lanes {sorted(l for l in lanes_seen if l is not None)}"
               + ("" if reaches else ", does not reach its scan output"))
+        # A chain's last flop drives scan_out with no mux between, so a synchronizer's first
+        # stage there would feed more than its second stage
+        last = members[-1].getName() if members else ""
+        check(not SYNC_FIRST_STAGE.search(last), f"chain {chain} ends on {last or 'nothing'}, not on a synchronizer's first stage")
     unchained = [f.getName() for f in flops if f.getMaster().getName().startswith("SDFH") and seen.get(f.getId(), 0) != 1]
     check(not unchained, f"every scan flop in exactly one chain ({len(unchained)} not)" + (f": {unchained[:5]}" if unchained else ""))
 

@@ -78,3 +78,12 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 # shift period and drop hold.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n pwr_av1_iso}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n pwr_av1_iso}]
+
+# Crossings between clk and ring_clk
+# Every chain stays on one clock, so no shift data crosses between the clocks, and the
+# functional crossings keep their functional bound without a hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same bound and reason in the other direction.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

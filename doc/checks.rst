@@ -15,17 +15,17 @@ Scan flush
 
 The chains are stitched by the flow after global placement. Their numbering
 is given in the `Interface specification <interface.rst>`__ and is repeated
-here with the lengths that the flow built.
+here with the lengths that the flow built in run 5.
 
 =====  ============  =========  ======================================  =====
 Chain  Clock         Rail       Flip-flops                              Flops
 =====  ============  =========  ======================================  =====
-0      ``clk``       VDD        lane 0 and the top level                1,861
-1      ``clk``       VDD        lane 1                                  1,761
-2      ``clk``       VDD        lane 2                                  1,761
-3      ``clk``       VDD_AV1    lane 0 in ``u_av1``, out via ``u_iso``  1,005
-4      ``clk``       VDD_AV1    lane 1 in ``u_av1``, out via ``u_iso``  1,005
-5      ``clk``       VDD_AV1    lane 2 in ``u_av1``, out via ``u_iso``  1,005
+0      ``clk``       VDD        lane 0 and the top level                1,839
+1      ``clk``       VDD        lane 1                                  1,814
+2      ``clk``       VDD        lane 2                                  1,814
+3      ``clk``       VDD_AV1    lane 0 in ``u_av1``, out via ``u_iso``  1,090
+4      ``clk``       VDD_AV1    lane 1 in ``u_av1``, out via ``u_iso``  1,090
+5      ``clk``       VDD_AV1    lane 2 in ``u_av1``, out via ``u_iso``  1,090
 6      ``ring_clk``  VDD        the ring                                   56
 =====  ============  =========  ======================================  =====
 
@@ -139,13 +139,14 @@ on three threads.
 Results
 -------
 
-Run A of the flow placed the design on commit ``77b999d`` and was resumed
+Run 3 of the flow placed the design on commit ``77b999d`` and was resumed
 from the clock tree on commit ``434f33f``, which changed only the fence
-procedures that run after placement. Its routing did not finish, so the
-figures below come from its databases after placement (``3_place.odb``,
-timing repaired, no clock tree) and after clock-tree synthesis
-(``4_cts.odb``), with placement parasitics. The requirement is judged on the
-final netlist, which has not been checked yet.
+procedures that run after placement. The figures below come from its
+databases after placement (``3_place.odb``, timing repaired, no clock tree)
+and after clock-tree synthesis (``4_cts.odb``), with placement parasitics.
+Both scripts were then run on the final netlist of run 5 (the frozen RTL),
+where the scan flush passes on all seven chains and idle power is given in
+the second table below.
 
 =============================  ================  ====================================================  ======
 Check                          Database          Result                                                Time
@@ -170,6 +171,17 @@ H.264    20.983 mW   2.062 mW  9.83%      9.50%
 HEVC     21.022 mW   2.062 mW  9.81%      9.48%
 AVS2     21.109 mW   2.062 mW  9.77%      9.44%
 AV1      34.889 mW   2.062 mW  5.91%      9.31%
+=======  ==========  ========  =========  ===========
+
+On the final netlist of run 5, with extracted parasitics:
+
+=======  ==========  ========  =========  ===========
+Format   Full load   Idle      Idle/full  PD_TOP only
+=======  ==========  ========  =========  ===========
+H.264    19.896 mW   1.789 mW  8.99%      8.61%
+HEVC     19.903 mW   1.789 mW  8.99%      8.60%
+AVS2     19.935 mW   1.789 mW  8.98%      8.59%
+AV1      35.680 mW   1.789 mW  5.01%      8.25%
 =======  ==========  ========  =========  ===========
 
 In idle no net toggles but the clocks. Three quarters of the idle power

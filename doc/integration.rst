@@ -171,9 +171,9 @@ Hand-off views
 The views are written from the final database, which is the routed design
 after the timing ECO described below. ``make handoff`` builds the flow as far
 as needed and writes every view into ``build/flow/handoff/``. Each view also
-has a target of its own, which reads the final database as it stands. No
-routed database has been completed yet, so these targets have not run to
-their end, and no view has been delivered.
+has a target of its own, which reads the final database as it stands. The
+targets were run on the final database of run 5, which is not signed off,
+so those views serve integration trials only.
 
 =============  ==========================  ========================================  ==================
 View           File                        Content                                   Target

@@ -275,7 +275,8 @@ west strip                    60 um           of the 273 - 172 = 101 um outside 
 east strip                    41 um           273 - 172 - 60
 ============================  ==============  =============================================
 
-The outline is set from the first placed run and locked at RTL freeze.
+The outline was set from the first placed run and is fixed from RTL freeze
+on (see "RTL freeze" below).
 
 Data flows from west to east in three lane rows of 60.67 um, lane 0
 southmost. The west strip (x from 0 to 60 um) holds each lane's input stage,
@@ -462,6 +463,30 @@ The sign-off limits keep the specification's four-lane goals of 3.6 Gbin/s
 and 1.8 Gsymbol/s for the two rates. Three lanes can reach at most 2.7 and
 1.35, so both goals stand in ``signoff/pending`` with their measured figures,
 as limits that misstate the requirement at three lanes.
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen at its content of commit ``d5cd6ed``, which
+is unchanged since. The first full pass through the flow (run 5) used it, and
+the bench holds 99.9% of lines and 99.2% of branches, a check that CI runs.
+A later RTL change needs a reason from a report, a review or a failing test,
+and its commit message gives that reason.
+
+The outline that the 53% starting utilization gave is fixed with it:
+
+============================  ==================================================
+Item                          Value
+============================  ==================================================
+die                           277.344 x 186.300 um, 51,669 um2
+core                          273.024 x 181.980 um, 49,685 um2, with a 2.16 um
+                              margin on every side
+utilization, macros included  52.9% planned; 58.7% after routing in run 5
+                              (11,564 um2 of cells and 17,601 um2 of macros)
+============================  ==================================================
+
+The die area is the figure to hold as a goal (``die_area_um2`` at most
+51,669 um2).
 
 Results
 -------

@@ -80,13 +80,13 @@ figures propagated clocks, and global-route figures the router's estimate.
      - `Run 3 <r03_first_pass.rst>`__
    * - 3
      - 77b999d, 434f33f
-     - detailed route, first pass
-     -
-     -
-     -
+     - detailed route, fill, GDS, sign-off run
+     - -354.4
+     - -57.8
+     - -72.8 (FF)
      - 0
-     - 26,376 router markers
-     -
+     - 0 router markers; 3,435 V6 spacing in sign-off DRC
+     - 28,856
      - `Run 3 <r03_first_pass.rst>`__
    * - 4
      - d5cd6ed, fba955e
@@ -98,3 +98,33 @@ figures propagated clocks, and global-route figures the router's estimate.
      - not run
      - 28,157
      - `Run 4 <r04_placement.rst>`__
+   * - 5
+     - d5cd6ed, ed9938a
+     - clock tree (after repair)
+     - -54.4
+     - -0.09
+     - -93.5
+     -
+     -
+     - 28,546
+     - `Run 5 <r05_full_pass.rst>`__
+   * - 5
+     - d5cd6ed, ed9938a
+     - global route
+     - -683.1
+     - -65.9
+     - -88.7
+     - 0
+     -
+     - 29,165
+     - `Run 5 <r05_full_pass.rst>`__
+   * - 5
+     - d5cd6ed, ed9938a
+     - detailed route, fill, GDS, sign-off run
+     - -579.2
+     - -49.3
+     - -90.0 (FF)
+     - 0
+     - 0 router markers; 3,410 V6 spacing in sign-off DRC
+     - 29,165
+     - `Run 5 <r05_full_pass.rst>`__

@@ -100,18 +100,55 @@ wire 804,813 um. The worst path is the AV1 adaptation in lane 0
 (``word_q[77]`` to ``wb_data[78]``, -341.7 ps), which commit ``d5cd6ed``
 shortens, on a clock 530 ps late at the gate's output.
 
-Not finished
-------------
+Detailed routing and sign-off
+-----------------------------
 
 Detailed routing ended its first pass after 48 minutes with 26,376 router
 markers, most of them on M2 (9,324 end-of-line keep-out, 4,920 recheck,
-2,193 shorts), and was still reducing them (13,303 at 60% of the second
-pass) when this record was written. The crowding of M2 at pin access points
-to the global router's layer adjustments, which the next run should set
-higher on M2 and M3. Fill, the GDS, the final netlist and SPEF, and the full
-sign-off run had not been reached. The sign-off
-checks that read only the placed database were run on it (``structure``,
-``equiv`` and ``crossings`` pass; ``sdc`` and ``exceptions`` stop because
-they need routed nets). The scan flush passes on all seven chains of the
-clock-tree netlist, and idle power is at most 9.8% of full load there (see
-the README).
+2,193 shorts). The later passes cleared them, and the router finished with
+none after 2 hours 21 minutes in all, at a peak of 31 GB with 8 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 15:35:54, elapsed time = 02:07:35, memory = 27492.99 (MB), peak = 31198.53 (MB)
+   finish report_wns
+   wns max -354.42
+
+Fill, the final report and the GDS followed. The full sign-off run
+(sign-off configuration of commit ``5e8d9ff``, both modes) was then run on this GDS.
+It is a trial: its RTL comparison is against the later RTL of commit
+``d5cd6ed``, so its ``rtl`` failure says nothing about this netlist.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 2154 pins over; worst u_clock.g_lane[2].u_av1_gate.u_icg/SE 1.166 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.35442 ns; hold/func/FF: -0.072813 ns; hold/scan/SS: -0.51112 ns
+   FAIL  clocks       port_skew/func/SS/clk: 0.12869 ns (at most 0.05555); slew/func/TT: 147.58 ps (at most 60)
+   FAIL  ir           drop/VDD: 6.817 % (at most 2.4), 47.7 mV at delaybuf_54_clk (127.818, 6.21)
+   FAIL  drc          rule/V6.S.1-2-3: 3435 of 'Min. spacing between V6 : 45nm'
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF FAIL bobbio_ec (not signed off): 21 passed; failed: rtl, ir, drc, clocks, electrical, record; open: slack, goals
+
+What each failure showed, and what followed:
+
+* The test-mode net, held at 0 in the flow's constraints, was never
+  buffered, and it reaches the root clock gates with 1.17 ns of slew. The
+  flow now leaves ``test_mode`` free, as it does ``scan_en`` (commit
+  ``3f2bed7``). Most of the other slew misses lie on scan-enable and u_av1
+  nets whose buffers the fence legalization moved after the placement's
+  repair, and on nets that only global-route parasitics show long, since
+  global routing ran without repair.
+* The V6 markers lie in the grid's via stacks from the rails to M9, whose
+  two V6 cuts stood 34 nm apart. A cut pitch of 0.1 um now gives 68 nm
+  (commit ``3f2bed7``).
+* The VDD drop peaks at the clock tree's delay buffers in the south channel,
+  about 100 um from the nearest VDD bump. The plan puts VDD bumps only over
+  the strips, and the channel's supply runs along M8 lines.
+* Clock slew and port skew come from the u_av1 trees (next run).
+
+The project's own scripts on this final netlist and database: the routed
+floorplan check, the SLVT share (10.3%), the scan flush of all seven chains,
+the clamp test on the netlist and the idle-power check (9.6% of full load at
+most) pass, and the clock report fails (skew 226 ps in the VDD registers,
+insertion 756 ps).

@@ -16,7 +16,11 @@ The design is not signed off. See "Status" below.
 ## Targets and results
 
 Figures name the run (see `runs/`) and the commit that made them. The
-function figures come from the sign-off command's function checks.
+function figures come from the sign-off command's function checks. Run 5 is
+the RTL of `d5cd6ed` built with the flow of `ed9938a`. Its sign-off run used
+the configuration and constraints of `3f2bed7`, and its own scripts those of
+`3f2bed7`, except the SLVT share, counted again with the script of
+`6039062`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|

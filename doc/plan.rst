@@ -396,8 +396,9 @@ L + i (3 to 5)              clk         VDD_AV1   lane i's AV1 coder
 2L (6)                      ring_clk    VDD       ring
 ==========================  ==========  ========  ==========================================
 
-That is 2L + 1 = 7 chains, shifted at 100 MHz. Clock gates pass the clock
-in ``test_mode``. The AV1 chain outputs pass through the clamps, so they read 0
+That is 2L + 1 = 7 chains, shifted at 100 MHz. No chain ends on a
+synchronizer's first stage, because the last flop drives ``scan_out`` without
+a mux. Clock gates pass the clock in ``test_mode``. The AV1 chain outputs pass through the clamps, so they read 0
 while ``pwr_av1_iso`` is high, and the AV1 chains are tested with VDD_AV1 on.
 
 Verification

@@ -67,7 +67,10 @@ Findings on the plan
        stores. Run 15 with the flavour-swap ECO comes within 0.7 ps of it
        (run 20, the worst path a port path, no AV1 path failing); run 18
        misses it by 214.8 ps routed, in lane 0's AV1 coder, and by 61.2 ps
-       after its ECO (run 18 record).
+       after its ECO (run 18 record). Met on run 22 after its ECO: sign-off
+       setup slack +15.3 ps at SS in func and scan, the worst path in lane
+       0's AV1 coder (``disp_cmd[24]`` to ``fl_select[8]``), and -72.1 ps
+       at SS on the routed database before the ECO (run 22 record).
    * - R3
      - A tile's AV1 CDFs do not fit 512 words of one CDF each. The coefficient
        CDFs alone number about 860 (coeff_base about 420, coeff_br about 210,

@@ -392,7 +392,7 @@ idle-power         idle against full-load standard-cell power on the final netli
 =================  ==============================================================================
 
 The clock report takes its limits from ``CLOCK_SKEW_LIMIT`` (60 ps),
-``CLOCK_INSERTION_LIMIT`` (400 ps) and ``CLOCK_GATE_DISTANCE`` (10 um). For
+``CLOCK_INSERTION_LIMIT`` (350 ps), ``CLOCK_GATE_DISTANCE`` (10 um) and ``CLOCK_LEAF_DISTANCE`` (20 um). For
 a database before routing, give it ``CLOCK_ODB`` and an empty ``CLOCK_SPEF``,
 and it estimates the parasitics from the placement.
 

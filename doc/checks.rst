@@ -459,11 +459,14 @@ Crossings over the AV1 fence
 The fence of PD_AV1 lies between the west strip (input stages, binarizers,
 context stores and BACs) and the east strip (clamps, packers and output
 stages), and no VDD cell may stand inside it. The `Implementation plan
-<plan.rst>`__ (section "Floorplan") therefore requires every VDD net between
+<plan.rst>`__ (section "Floorplan") first required every VDD net between
 the strips to be registered at both edges of the region, launched by an x3 or
 stronger flop or buffer, and routed over the region on M6 and M7 without
-buffers. ``scripts/crossing_report.tcl`` holds a routed database to that
-rule. Run it as ``make crossing-report``, which reads the final database and
+buffers. After run 22 it requires the ends that structure served: every
+crossing routed, no repeater of it inside the fence, every pin along it
+within its slew limit, and setup slack of 0 or more at the slow corner with
+extracted parasitics (the plan gives the reason). ``scripts/crossing_report.tcl``
+holds a routed database to that rule. Run it as ``make crossing-report``, which reads the final database and
 its SPEF (``CROSSING_ODB`` and ``CROSSING_SPEF`` override them), the flow's
 slow Liberty views and ``constraints/func.sdc``. To run it by hand, set these
 variables:
@@ -510,14 +513,20 @@ slack           worst setup slack through the crossing at the slow corner, with 
                 the derates of the constraints
 ==============  ================================================================================
 
-A crossing holds to the plan when its driver is x3 or stronger, no repeater
-stands between the strips and every net is routed. Launches and captures
-other than flops, repeaters within the strips and layers other than M6 and M7
-over the fence are counted and listed, since the frozen RTL does not register
-every crossing and the router has no layer range for single nets. The script
-ends with PASS only when every crossing holds. A missing input, a
-database without crossings, a pin that the timer cannot find, a crossing
-left untimed throughout or any Tcl error fails it.
+A crossing holds to the plan when every net of it is routed, no repeater
+of it stands inside the fence rectangle, no pin of its nets is among the
+timer's slew violators, and its worst setup slack is 0 or more. The slew
+violators come from the timer's own list (``report_check_types -max_slew
+-violators``); a line of that list that does not parse, or a count that
+differs from the timer's count of violations, fails the report. Drivers
+below x3, repeaters between the strips (in the channel) or within the
+strips, launches and captures other than flops and layers other than M6 and
+M7 over the fence are counted and listed. Up to run 22 the report held the
+first rule, x3 or stronger drivers and no repeater between the strips; its
+results on runs 5 to 22 below are under that rule. The script ends with
+PASS only when every crossing holds. A missing input, a database without
+crossings, a pin that the timer cannot find, a crossing left untimed
+throughout or any Tcl error fails it.
 
 On the final database of run 5 the report takes about 2.5 minutes on two
 threads and fails:
@@ -566,7 +575,19 @@ x2 launch       Run 5's database with ``wire18972``, the BUFx12f that drives ``n
                 347.7 to 300.9 ps.
 missing SPEF    FAIL before anything is read.
 not a database  A file of random bytes as the database fails when it is read.
+repeater in     Under the changed rule: run 23's final database with the channel repeater
+the fence       ``wire19762`` of crossing ``_40382_`` moved to the fence's centre
+                (``tests/crossing/repeater_inside.tcl``); that crossing misses with "1 repeater
+                inside the fence".
+slew limit      Under the changed rule: run 23's final database with a constraint file that adds
+                ``set_max_transition 0.05``; all 99 crossings miss with "a pin over its slew
+                limit".
 ==============  =================================================================================
+
+On run 23's final database, under the changed rule, the report passes: 99
+crossings, all holding the plan; 5 drivers below x3 and 34 crossings with
+repeaters between the strips are reported; worst setup slack 80.6 ps for
+flop launches and 44.0 ps for the others, none negative (run 23 record).
 
 The report does not check hold, the scan mode, or how far the launching and
 capturing flops stand from the fence edges. Clock nets and the VDD_AV1 nets

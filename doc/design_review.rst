@@ -70,7 +70,10 @@ Findings on the plan
        after its ECO (run 18 record). Met on run 22 after its ECO: sign-off
        setup slack +15.3 ps at SS in func and scan, the worst path in lane
        0's AV1 coder (``disp_cmd[24]`` to ``fl_select[8]``), and -72.1 ps
-       at SS on the routed database before the ECO (run 22 record).
+       at SS on the routed database before the ECO (run 22 record). Met
+       again on run 23 after its ECO: +16.4 ps at SS, the worst path in
+       lane 1's AV1 adaptation (``g_rate[1].copy[3]`` to ``wb_data[47]``)
+       (run 23 record).
    * - R3
      - A tile's AV1 CDFs do not fit 512 words of one CDF each. The coefficient
        CDFs alone number about 860 (coeff_base about 420, coeff_br about 210,
@@ -178,7 +181,11 @@ Findings on the plan
        (+test=workload_av1, steady state from 1,307.6 to 3,085.2 ns), run 7
        gives 23.11 mW of macro power against 6 x 3.0 + 3 x 1.5 = 22.5 mW
        and 59.2 mW in all; run 5 itself gave 22.56 mW on
-       +test=workload_regular.
+       +test=workload_regular. Run 23's sign-off power on its final
+       database, with the same workload and window, gives 23.09 mW of macro
+       power against the same 22.5 mW of estimates and 61.55 mW in all at
+       TT, and its ``ir`` check 1.31% on VDD, 1.11% on VDD_AV1 and 1.04% on
+       VSS (run 23 record); the memory figures are estimates.
 
 Later cases
 -----------

@@ -19,7 +19,7 @@ Ports
 
 ``L`` is ``NUM_LANES`` (3). Lane i's pins on the west and east edges sit
 within lane row i, which is 60.66 um high, with lane 0 southmost. Layers are
-those of the LEF view written from run 15.
+those of the LEF view written from run 23.
 
 =====================  =============================================  ======  ======  ============  ================
 Interface              Ports                                          Side    Layer   Clock         Outside budget
@@ -56,7 +56,9 @@ at 100 MHz. The two are asynchronous, and every crossing between them is
 synchronized inside the block, so you need no phase relation between them.
 In scan mode both shift at 100 MHz. The block builds its own clock trees from
 the two clock pins. The Liberty views carry the clock latency inside the block
-as clock-tree arcs (336 ps to 592 ps on ``clk`` at the slow corner in run 15),
+as clock-tree arcs (on ``clk`` in run 23's views, 333 ps to 484 ps at the slow
+corner, 256 ps to 354 ps at the typical corner and 212 ps to 299 ps at the fast
+corner),
 so that your clock tree can balance the neighbouring flops against it.
 
 Both clocks must run whenever their reset is asserted, because the flops take
@@ -215,8 +217,8 @@ The block uses up to 3% of the supply inside its own grid at 1.25 times its
 AV1 full load (2.4% at the measured load). The drops of your package and chip
 grid add to it and must fit the rest of the chip budget. At the AV1 full load,
 run 5's grid gave 6.78% on VDD, 21.39% on VDD_AV1 and 21.17% on VSS, and the
-present grid, in run 15's routed layout, 1.29%, 1.06% and 0.94% (the sign-off
-``ir`` check, 62.6 mW in all). These figures are estimates, see below.
+present grid, in run 23's final layout, 1.31%, 1.11% and 1.04% (the sign-off
+``ir`` check, 61.55 mW in all at TT). These figures are estimates, see below.
 
 Memories
 --------
@@ -262,8 +264,8 @@ The views are written from the final database, which is the routed design
 after the timing ECO described below. ``make handoff`` builds the flow as far
 as needed and writes every view into ``build/flow/handoff/``. Each view also
 has a target of its own, which reads the final database as it stands. The
-latest views were written from run 15's routed database without the ECO
-(run 15 is not signed off), so they serve integration trials only.
+latest views were written by ``make signoff`` from run 23's final database,
+after its ECO; the README states what of it is signed off.
 
 =============  ==========================  ========================================  ==================
 View           File                        Content                                   Target
@@ -315,16 +317,16 @@ setup slack of the west, east and ring ports must be positive at the slow
 corner and their hold slack at the fast corner. The log of each session
 (``readback_slow.log`` and so on) and the worst path of each interface are
 kept in ``build/handoff_check``. Give ``HANDOFF`` and ``HANDOFF_CHECK`` to
-use other folders. On the views of run 15 it reports, and passes at every
+use other folders. On the views of run 23 it reports, and passes at every
 corner:
 
 =========  ==============  ==============  ==============  ========================
 Corner     West (ps)       East (ps)       Ring (ps)       ``pwr_av1_*`` (ps)
            setup / hold    setup / hold    setup / hold    setup / hold
 =========  ==============  ==============  ==============  ========================
-slow       508 / 217       567 / 147       9,529 / 155     -30 / 255
-typical    644 / 160       718 / 103       9,682 / 117     220 / 190
-fast       712 / 122       802 / 74        9,765 / 87      353 / 145
+slow       526 / 198       597 / 122       9,529 / 145     36 / 231
+typical    673 / 149       738 / 87        9,683 / 109     304 / 171
+fast       751 / 115       817 / 65        9,766 / 83      459 / 131
 =========  ==============  ==============  ==============  ========================
 
 The obstructions cover the whole outline on M1 to M9 (on run 5's views they

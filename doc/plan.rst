@@ -318,7 +318,24 @@ gates. The flop-launched crossings met setup there within 0.4 ps, and 11 of
 the 12 that missed are paths with logic on both sides of the crossing, which
 stand as timing misses to be fixed at their logic. M6 and M7 over the region
 are preferred and reported, not enforced, since the router has no layer range
-for single nets. The 7 um channel below the region
+for single nets.
+
+The crossings' rule was changed after run 22, for this reason. The x3 launch
+and the bare wire were the means to two ends, setup and slew over 172 um,
+without a VDD cell in the region. Run 22 met both ends without the means:
+on its final database 28 of 99 crossings had repeaters in the channel below
+the region or a launch below x3, as the flow's repair placed them to meet
+the slew limit, none had negative setup slack (worst +32.9 ps at SS with
+extracted parasitics), and the one pin over its slew limit in the block was
+inside u_av1. Holding every crossing to one
+unbuffered wire would take the crossings out of the repair, which then could
+not mend their slew, for a structure that no requirement names. The rule is
+now the ends themselves: every crossing is routed, no repeater of it stands
+inside the region (the channel and the strips are VDD), every pin along it
+is within its slew limit, and its setup slack at SS with extracted
+parasitics is 0 or more. Drive strength, repeaters in the channel and the
+strips, launches and captures other than flops and layers other than M6 and
+M7 stay in the crossing report as information. The 7 um channel below the region
 stays on VDD and carries the clock trunk, the resets, the ring and the test
 nets between the strips, and the ring nodes sit along the south edge.
 

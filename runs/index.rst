@@ -419,3 +419,13 @@ figures propagated clocks, and global-route figures the router's estimate.
      - see record
      - `Run 22 <r22_full_pass.rst>`__
 
+   * - 23
+     - 94f0f6d
+     - 20% slew margin in the global-route repair, flavour-swap ECO; full signoff run, electrical passes
+     - 16.4
+     - 0
+     - 4.6
+     - 0
+     - pass
+     - see record
+     - `Run 23 <r23_full_pass.rst>`__

@@ -142,6 +142,38 @@ proc side {x} {
   return middle
 }
 
+# Return 1 when a cell's centre lies inside the fence rectangle
+proc inside_fence {inst} {
+  lassign $::fence x0 y0 x1 y1
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+
+# Return the pins over their slew limit, from the timer's own list of violators. Every line
+# that names a violation must parse, and the count must match the timer's, or the report fails.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
+      error "unparsed slew line: $line"
+    }
+    dict set pins $pin [list $slew $limit]
+  }
+  set count [sta::max_slew_violation_count]
+  if {$count != [dict size $pins]} {
+    error "the timer counts $count slew violations, the report listed [dict size $pins]"
+  }
+  return $pins
+}
+
 proc term_name {term} {
   if {[string match *dbBTerm* $term]} {
     return "port [$term getName]"
@@ -280,6 +312,9 @@ proc report {} {
   read_spef $spef_file
   set ::clock_tree_built 1
   source $sdc_file
+
+  set slew_over [slew_violators]
+  puts "crossing_report: [dict size $slew_over] pins over their slew limit in the whole block"
 
   # Find the fence
   source $fence_script
@@ -433,6 +468,30 @@ proc report {} {
     if {$between > 0} {
       dict set reasons channel "[count_of $between repeater] between the strips"
     }
+    set inside 0
+    foreach net $nets {
+      set net_driver_term [net_driver $net]
+      if {![string match *dbBTerm* $net_driver_term] && [repeater [$net_driver_term getInst]] && \
+          [inside_fence [$net_driver_term getInst]]} {
+        incr inside
+      }
+    }
+    if {$inside} {
+      dict set reasons inside "[count_of $inside repeater] inside the fence"
+    }
+    set over_limit {}
+    foreach net $nets {
+      foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set pin_name [expr {[string match *dbBTerm* $term] ? [$term getName] : [term_name $term]}]
+        if {[dict exists $slew_over $pin_name]} {
+          lassign [dict get $slew_over $pin_name] value limit
+          lappend over_limit "$pin_name $value ps (at most $limit)"
+        }
+      }
+    }
+    if {[llength $over_limit]} {
+      dict set reasons slew "slew over the limit at [join $over_limit {, }]"
+    }
 
     # Layers over the fence and wire length
     set length 0
@@ -479,6 +538,7 @@ proc report {} {
       }
       if {$slack < 0} {
         incr negative
+        dict set reasons slack [format "setup slack %.1f ps" $slack]
       }
       set slack [format %.1f $slack]
     }
@@ -486,11 +546,12 @@ proc report {} {
     lappend rows [list $name [dict get {west W-E east E-W middle mid} $launch_side] $driver_cell $strength \
       [expr {$launch_repeaters ? "$launch_kind+$launch_repeaters" : $launch_kind}] $capture_text $capture_repeaters \
       $between [expr {$length / double($dbu)}] $over_text $slack]
-    # The plan's rule covers the launch strength and repeaters over the fence; the rest is reported
+    # The plan's rule covers repeaters inside the fence, routing, slew and setup slack; the rest is
+    # reported
     foreach tag [dict keys $reasons] {
       dict incr tags $tag
     }
-    set broken [dict filter $reasons script {tag text} {expr {$tag in {drive channel unrouted}}}]
+    set broken [dict filter $reasons script {tag text} {expr {$tag in {inside unrouted slew slack}}}]
     if {[dict size $broken]} {
       lappend misses [list $name [join [dict values $broken] "; "]]
     }
@@ -514,10 +575,12 @@ proc report {} {
     "launch gate" "launched by a clock gate" "launch undriven" "undriven" \
     strip "repeaters in the strips" capture "captured through logic, a gate or a port" \
     channel "repeaters between the strips" layers "layers other than [join $allowed_layers /] over the fence" \
-    unrouted "unrouted"]
+    unrouted "unrouted" inside "repeaters inside the fence" slew "a pin over its slew limit" \
+    slack "negative setup slack"]
   puts ""
-  puts "Plan: launched by a cell of x$minimum_drive or more and no repeater between the strips; launches and"
-  puts "captures other than flops and layers other than [join $allowed_layers /] over the fence are reported"
+  puts "Plan: every net routed, no repeater inside the fence, every pin within its slew limit and setup slack"
+  puts "of 0 or more at the slow corner; drivers below x$minimum_drive, repeaters in the channel or the strips,"
+  puts "launches and captures other than flops and layers other than [join $allowed_layers /] over the fence are reported"
   puts [format "  %-44s %d" "crossings" [llength $crossings]]
   puts [format "  %-44s %d" "holding the plan" [expr {[llength $crossings] - [llength $misses]}]]
   puts [format "  %-44s %d" "missing the plan" [llength $misses]]

@@ -85,7 +85,17 @@ Results
    SIGNOFF FAIL bobbio_ec (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The one failing item is the pending row of electrical, which had nothing
-left to hold; the row is removed. Lines from the report:
+left to hold; the row is removed. With it removed, ``signoff run --release``
+on the same results (``build/signoff/r23_release``, 16 min at 8 jobs):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 222 s
+   PASS  drc          3 of 3 items passed, 936 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bobbio_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Lines from the report:
 
 .. code-block:: text
 

@@ -11,8 +11,9 @@ test come in on the south edge. With ``bs_ready`` high, the three lanes sustain
 900 MHz (bench runs ``workload_regular`` and ``workload_av1``). Everything that
 you can observe at the ports is specified in the `Interface specification
 <interface.rst>`__, and the derivation of the sizes and budgets below is in the
-`Implementation plan <plan.rst>`__. The block is not signed off, and the
-README states its status.
+`Implementation plan <plan.rst>`__. Release 1.0 is signed off on run 23
+(the sign-off gives SIGNOFF PASS with its release bars), and the README
+states its status and what of the project's own targets stays open.
 
 Ports
 -----

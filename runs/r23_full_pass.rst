@@ -95,6 +95,16 @@ on the same results (``build/signoff/r23_release``, 16 min at 8 jobs):
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS bobbio_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make signoff`` again at ``9646e57``, with the pending row removed, found
+every flow stage saved and ran the rest in 33 min; its summary:
+
+.. code-block:: text
+
+   SIGNOFF PASS bobbio_ec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  flow, handoff, handoff-check, signoff-run, check-routed, check-upf, slvt-share,
+         crossing-report, reset-xcheck, clamp-xcheck-rtl, clamp-xcheck-netlist, scan-flush, idle-power
+   FAIL  clock-report
+
 Lines from the report:
 
 .. code-block:: text

@@ -17,7 +17,9 @@ database `signoff run signoff/bobbio_ec.toml --release` gives
 
     SIGNOFF PASS bobbio_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-so the design is signed off by the project's sign-off. One of the project's
+so the design is signed off by the project's sign-off. `make signoff` at
+`9646e57`, resumed from run 23's saved stages, passes every step but the
+project's clock report, and its `signoff run` gives SIGNOFF PASS. One of the project's
 own targets, stricter than sign-off's clocks check, stays open (see "Release
 notes" and "Status"); it is listed in `signoff/pending` with its figure and
 cause.

@@ -459,3 +459,23 @@ figures propagated clocks, and global-route figures the router's estimate.
      - pass
      - see record
      - `Run 25 <r25_full_pass.rst>`__
+   * - 26
+     - 291cab2
+     - release 1.1 from a clean checkout of v1.1 in an empty work folder; make signoff, every step passes, SIGNOFF PASS; --release PASS
+     - 18.2
+     - 0
+     - 5.0
+     - 0
+     - pass
+     - see record
+     - `Run 26 <r26_clean_signoff.rst>`__
+   * - 27
+     - this commit
+     - ECO 1 (bin counts) on run 26's database: routed in three passes; the routing step left held nets without wires, fixed, to be run again
+     - not judged
+     - 0
+     - -42.3
+     - 0
+     - not judged
+     - see record
+     - `Run 27 <r27_eco1.rst>`__

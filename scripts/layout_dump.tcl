@@ -25,6 +25,17 @@ foreach region [$block getRegions] {
 # Instances by kind, and with LAYOUT_LANES set, the AV1 domain's cells and memories by lane
 set by_lane [expr {[info exists ::env(LAYOUT_LANES)] && $::env(LAYOUT_LANES) ne ""}]
 set clocks [expr {[info exists ::env(LAYOUT_CLOCKS)] && $::env(LAYOUT_CLOCKS) ne ""}]
+# With LAYOUT_NEW set to a file of cell names, one a line, those cells are drawn as new
+set new_cells [dict create]
+if {[info exists ::env(LAYOUT_NEW)] && $::env(LAYOUT_NEW) ne ""} {
+  set channel [open $::env(LAYOUT_NEW)]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set new_cells $name 1
+    }
+  }
+  close $channel
+}
 set counts {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -46,6 +57,9 @@ foreach inst [$block getInsts] {
         set kind ${kind}_clock
       }
     }
+  }
+  if {[dict exists $new_cells [$inst getName]]} {
+    set kind new
   }
   if {$by_lane && [regexp {^u_av1/g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
     set kind ${kind}_lane$lane

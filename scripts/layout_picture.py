@@ -13,7 +13,7 @@ COLOURS = {"die": 0x808080, "core": 0x404040, "fence": 0xffd000, "macro": 0x3070
            "vdd": 0x40b040, "av1": 0xe04040,
            "av1_lane0": 0x00a0a0, "av1_lane1": 0xa040e0, "av1_lane2": 0xff9000,
            "macro_lane0": 0x006060, "macro_lane1": 0x602090, "macro_lane2": 0xa05a00,
-           "vdd_clock": 0x000000, "av1_clock": 0x0000c0}
+           "vdd_clock": 0x000000, "av1_clock": 0x0000c0, "new": 0xff00ff}
 
 
 def main():
@@ -21,6 +21,8 @@ def main():
     parser.add_argument("csv")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--box", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the die, in um")
     args = parser.parse_args()
 
     # Load the rectangles into one layer per kind
@@ -60,8 +62,13 @@ def main():
         props.width = 2 if kind == "fence" else 1
         view.set_layer_properties(node, props)
         node.next()
-    view.zoom_fit()
-    height = int(args.width * top.dbbox().height() / top.dbbox().width())
+    if args.box:
+        area = db.DBox(*args.box)
+        view.zoom_box(area)
+    else:
+        area = top.dbbox()
+        view.zoom_fit()
+    height = int(args.width * area.height() / area.width())
     view.save_image(args.png, args.width, height)
     print("layout picture: written", args.png)
 

@@ -9,6 +9,35 @@ one symbol every two cycles. It is built flat in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts. The AV1 coders and their CDF memories sit on a switched
 rail, VDD_AV1, behind clamps on the always-on rail VDD.
 
+## Release 1.2 in progress: ECO 1, the bin counts
+
+Release 1.1 below is the signed-off release of this commit. Release 1.2 is
+not declared: its ECO is built but not signed off.
+
+ECO 1 adds a count of coded bins to each lane, which the stream writer reads
+through the ring to append the `cabac_zero_word` that H.264 and HEVC require
+(`doc/integration.rst`, "Counting bins for the zero words"). It is built as a
+functional ECO on release 1.1's final database: `make eco1-src` applies
+`eco/eco1.patch` to a copy of the sources (RTL, model, bench and the
+specification), and `make eco1` adds the ECO's cells and routes only the
+changed nets (`doc/plan.rst`, "Bin counts (ECO 1)"). Its sign-off
+configuration is `signoff/bobbio_ec_eco1.toml`.
+
+| Item | State | Run |
+|---|---|---|
+| `make signoff` of `v1.1` from a clean checkout in an empty work folder | every step passes, SIGNOFF PASS; figures equal to run 25's | run 26 (`291cab2`) |
+| `signoff run signoff/bobbio_ec.toml --release` on run 26's database | SIGNOFF PASS, 29 passed | run 26 |
+| Design review of the change | 12 findings, fixed or stated (`doc/design_review.rst`, "ECO 1") | |
+| Changed copy: bench, all 12 runs | pass | this commit |
+| ECO logic against the changed RTL: equiv, crossings, structure | pass on the placed ECO database | run 27 trial |
+| `frozen` (placement, pins, pin order, outline, clock tree with the new sinks excepted) | pass on run 27's first final database | run 27 |
+| ECO database: timing, electrical, routing and the rest | open: run 27's final database lost wires in the routing step; fixed in the scripts, `make eco1` not yet run again | run 27 (`runs/r27_eco1.rst`) |
+
+Not signed off: release 1.2 (`make signoff` has not run with the ECO to its
+end, and `signoff run signoff/bobbio_ec_eco1.toml --release` has not run on
+a correct ECO database). Release 1.1 is rebuilt unchanged by `make`, since the
+ECO changes none of its inputs.
+
 ## Release 1.1
 
 This commit declares release 1.1 of bobbio-ec: the RTL of `071ca50`, unchanged
@@ -189,7 +218,9 @@ with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants` |
+| `make test` | the test command: `signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants`, then the same for ECO 1's changed copy (`make eco1-test`) |
+| `make eco1-src` | applies `eco/eco1.patch` to a copy of the sources in `build/eco1/src` and writes the bench's expected counts from the changed model |
+| `make eco1` | ECO 1 on release 1.1's final database, into `build/eco1/flow` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make ci-place` | the flow through global placement, with the floorplan check and the early sign-off |
 | `make model-test` | the reference model's own tests |

@@ -97,6 +97,7 @@ module bobbio_ec #(
   // ------------------------------------------------------------ lanes
 
   logic [L-1:0]   lane_idle;
+  logic [L-1:0]   lane_open;
   logic [L-1:0]   lane_av1_idle;
   logic [L-1:0]   lane_av1_held;
 
@@ -146,6 +147,7 @@ module bobbio_ec #(
       .bac_wake       (bac_wake[i]),
       .av1_wake       (av1_wake[i]),
       .idle           (lane_idle[i]),
+      .slice_open     (lane_open[i]),
       .av1_idle       (lane_av1_idle[i]),
       .av1_held       (lane_av1_held[i]),
       .xfer_out_req   (xfer_req[i]),
@@ -236,6 +238,7 @@ module bobbio_ec #(
     .cfg_valid       (cfg_valid),
     .load_wait       (load_wait),
     .lanes_idle      (&lane_idle),
+    .lanes_open      (|lane_open),
     .av1_held        (|lane_av1_held),
     .av1_iso         (av1_iso_sync)
   );

@@ -61,7 +61,7 @@ module ec_av1_adapt (
     assign sum_high_carry = value[15:8] + addend[15:8] + 8'd1;
     assign sum = {sum_low[8] ? sum_high_carry : sum_high, sum_low[7:0]};
 
-    assign adapted[16*j +: 16] = counter[j] ? {value[15:6], count + {5'd0, count < 6'd32}} : sum;
+    assign adapted[16*j +: 16] = counter[j] ? {10'd0, count + {5'd0, count < 6'd32}} : sum;
   end
 
 endmodule

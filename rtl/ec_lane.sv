@@ -23,6 +23,7 @@ module ec_lane #(
   output logic        bac_wake,
   output logic        av1_wake,
   output logic        idle,
+  output logic        slice_open,
   output logic        av1_idle,
   output logic        av1_held,
   output logic        xfer_out_req,
@@ -327,6 +328,30 @@ module ec_lane #(
   // (load_wait) for a cycle before it takes a load.
   assign idle = ~word_valid & ~av1_pending & ~bin_busy & ~bin_control & ~grp_valid & ~bac_busy & pk_empty & out_empty & ~av1_busy & ~av1_pk_valid & ~store_busy & ~xfer_out_req;
   assign av1_idle = ~av1_pending & ~av1_busy & ~av1_pk_valid;
+
+  // Track the open slice or tile from the accepted commands. A load waits
+  // while one is open, since the coder keeps its range and low across it.
+  logic command_opens;
+  logic command_closes;
+
+  always_comb begin
+    if (format_av1) begin
+      command_opens = (se_data[39:38] == 2'b01) | (se_data[39:36] == 4'b1000);
+      command_closes = se_data[39:36] == 4'b1001;
+    end else begin
+      command_opens = ((se_data[39:38] == 2'b00) & (se_data[37:35] != 3'd7)) | (se_data[39:36] == 4'b1000) |
+                      ((se_data[39:36] == 4'b1001) & ~se_data[0]);
+      command_closes = (se_data[39:36] == 4'b1001) & se_data[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_open <= 1'b0;
+    end else if (accept) begin
+      slice_open <= (slice_open | command_opens) & ~command_closes;
+    end
+  end
 
   // ---------------------------------------------------------------- latency checks
   // Every accepted word that gives groups has its first group registered

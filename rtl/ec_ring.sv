@@ -18,6 +18,7 @@ module ec_ring #(
   output logic        cfg_valid,
   output logic        load_wait,
   input  logic        lanes_idle,
+  input  logic        lanes_open,
   input  logic        av1_held,
   input  logic        av1_iso
 );
@@ -139,7 +140,7 @@ module ec_ring #(
   logic        idle_sync;
   logic        held_sync;
   logic        iso_sync;
-  logic [1:0]  active_sync;
+  logic [1:0]  active_format;
   logic        request;
   logic        ack_sync;
   logic        start;
@@ -179,7 +180,7 @@ module ec_ring #(
       ADDR_CONFIG:  read_value = {14'd0, config_format};
       ADDR_CONTROL: read_value = {15'd0, load_pending};
       ADDR_STATUS:  read_value = {11'd0, iso_sync, held_sticky, idle_sync, configured_sync, load_pending};
-      ADDR_ACTIVE:  read_value = {14'd0, active_sync};
+      ADDR_ACTIVE:  read_value = {14'd0, active_format};
       default:      read_value = 16'd0;
     endcase
   end
@@ -188,12 +189,15 @@ module ec_ring #(
 
   // The request and the staged format follow the handshake through a ring
   // reset alone, so that a load in progress finishes with the value it
-  // offered. Both resets together clear them at once.
+  // offered. Both resets together clear them at once. A LOAD written on the
+  // edge before a ring reset still starts its handshake on the reset's first
+  // edge. The reload after a core reset waits for the ring reset to end, so
+  // that it takes the reset CONFIG.
   logic       handshake_clear;
   logic [1:0] staged_format;
 
   assign handshake_clear = ~ring_rst_n & ~core_rst_ring_n;
-  assign start = ring_rst_n & ~request & ~ack_sync & (load_request | ~configured_sync);
+  assign start = ~request & ~ack_sync & (load_request | (ring_rst_n & ~configured_sync));
 
   always_ff @(posedge ring_clk) begin
     if (handshake_clear) begin
@@ -222,14 +226,15 @@ module ec_ring #(
     .q     (request_sync)
   );
 
-  // Stop the lanes taking words once they are idle with a request waiting.
-  // The idle flags leave out the word on the port, so a load is taken only
-  // after se_ready has been held low for a cycle, or before the first load
-  // after a core reset, while se_ready is low anyway.
+  // Stop the lanes taking words once they are idle, with no slice or tile
+  // open, and a request waiting. The idle flags leave out the word on the
+  // port, so a load is taken only after se_ready has been held low for a
+  // cycle, or before the first load after a core reset, while se_ready is
+  // low anyway.
   logic load_hold;
   logic load_take;
 
-  assign load_wait = request_sync & ~ack & lanes_idle;
+  assign load_wait = request_sync & ~ack & lanes_idle & ~lanes_open;
   assign load_take = load_wait & (load_hold | ~cfg_valid);
 
   always_ff @(posedge clk) begin
@@ -317,17 +322,16 @@ module ec_ring #(
     .q     (iso_sync)
   );
 
-  // The two format bits are synchronized separately. They change only when
-  // the core takes a load, and the load stays pending until the acknowledge
-  // has come back low, by which time both bits have long settled. ACTIVE is
-  // therefore consistent whenever no load is pending.
-  for (genvar b = 0; b < 2; b++) begin : g_active_sync
-    ec_sync u_sync (
-      .clk   (ring_clk),
-      .rst_n (1'b1),
-      .d     (cfg_format[b]),
-      .q     (active_sync[b])
-    );
+  // ACTIVE is kept on the ring side rather than synchronized from the
+  // core's format, whose two bits can change together at a core reset. It
+  // takes the staged format when the acknowledge of a load arrives, and 0
+  // while the core reset is seen here.
+  always_ff @(posedge ring_clk) begin
+    if (!core_rst_ring_n) begin
+      active_format <= 2'd0;
+    end else if (request & ack_sync) begin
+      active_format <= staged_format;
+    end
   end
 
 endmodule

@@ -85,8 +85,8 @@ reason = "drives the clamps in u_iso directly; it rises only after pwr_av1_idle,
 # clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request*", "u_ring.ack*", "u_ring.cfg_valid*", "u_ring.idle_flag*", "u_ring.held_flag*", "u_ring.cfg_format*", "u_reset.u_iso_sync.q*"]
-reason = "configuration request and acknowledge, and the STATUS and ACTIVE flags, each through its own two-flop synchronizer"
+from = ["u_ring.request*", "u_ring.ack*", "u_ring.cfg_valid*", "u_ring.idle_flag*", "u_ring.held_flag*", "u_reset.u_iso_sync.q*"]
+reason = "configuration request and acknowledge, and the STATUS flags, each a single bit through its own two-flop synchronizer; ACTIVE is a ring-side register that takes the staged format on the synchronized acknowledge, so the core's format does not cross"
 
 [[crossing]]
 scheme = "qualified"

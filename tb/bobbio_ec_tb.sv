@@ -1407,6 +1407,81 @@ module bobbio_ec_tb;
     u_ring.check_register(REG_STATUS, 16'h0018, 16'h0000, "STATUS after clearing bit 3 again");
   endtask
 
+  // ACTIVE across a core reset alone
+
+  // Hold the first stage of the load acknowledge's synchronizer one ring edge
+  // late whenever its input changes, as a metastable flop can resolve
+  logic       late_ack = 1'b0;
+  logic       late_held = 1'b0;
+  logic       late_value;
+
+  always @(posedge ring_clk) begin
+    if (late_held) begin
+      release dut.u_ring.u_ack_sync.meta;
+      late_held = 1'b0;
+    end else if (late_ack && dut.u_ring.u_ack_sync.d !== dut.u_ring.u_ack_sync.meta) begin
+      late_value = dut.u_ring.u_ack_sync.meta;
+      force dut.u_ring.u_ack_sync.meta = late_value;
+      late_held = 1'b1;
+    end
+  end
+
+  // Read ACTIVE back to back while rst_n is pulsed alone with AV1 active, at
+  // offsets that walk the reset across the read packets and ring_clk. Every
+  // read must give the format before the reset, 0, or the format loaded
+  // again after it, in that order.
+  task automatic test_active_reset();
+    logic [15:0] value;
+    int          reads;
+    int          stage;
+    int          seen_zero;
+    bit          reading;
+    seen_zero = 0;
+    configure(FORMAT_AV1);
+    for (int pass = 0; pass < 16; pass++) begin
+      late_ack = pass[0];
+      reads = 0;
+      stage = 0;
+      reading = 1'b1;
+      fork
+        begin
+          while (reading) begin
+            u_ring.read_register(REG_ACTIVE, value);
+            reads++;
+            if (value == 16'h0000 && stage < 2)
+              stage = 1;
+            else if (value == 16'(FORMAT_AV1) && stage == 1)
+              stage = 2;
+            else if (value != 16'(FORMAT_AV1))
+              error($sformatf("pass %0d: ACTIVE reads %h after %0d reads around a core reset", pass, value, reads));
+          end
+        end
+        begin
+          repeat (8 + pass / 2)
+            @(posedge ring_clk);
+          #(1ns * (pass * 0.61));
+          assert_core_reset();
+          repeat (6)
+            @(posedge clk);
+          #(0.3ns);
+          rst_n = 1'b1;
+          repeat (40)
+            @(posedge ring_clk);
+          reading = 1'b0;
+        end
+      join
+      u_ring.poll_register(REG_STATUS, 16'h0003, 16'h0002, 20, "configured after the core reset");
+      if (value != 16'(FORMAT_AV1))
+        error($sformatf("pass %0d: ACTIVE reads %h, not the format loaded again, after the core reset", pass, value));
+      if (stage == 2)
+        seen_zero++;
+    end
+    late_ack = 1'b0;
+    expect_idle_for(FORMAT_AV1);
+    u_ring.check_register(REG_ACTIVE, 16'h0003, 16'(FORMAT_AV1), "ACTIVE after the core resets");
+    note($sformatf("ACTIVE read across 16 core resets, 0 seen in %0d of them", seen_zero));
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1438,6 +1513,8 @@ module bobbio_ec_tb;
         test_workload("workload_regular", 1'b0);
       "workload_av1":
         test_workload("workload_av1", 1'b1);
+      "active_reset":
+        test_active_reset();
       default:
         abort($sformatf("unknown test %s", test_name));
     endcase

@@ -77,8 +77,8 @@ Each reset must last at least four cycles of its own clock.
 ==========================  ======================================================================
 Event                       What you do and what you see
 ==========================  ======================================================================
-power-on                    Assert both resets together for at least four ``ring_clk`` cycles
-                            (40 ns) with both clocks running. The lanes start with the default
+power-on                    Assert both resets together for at least four cycles of the slower
+                            clock with both clocks running. The lanes start with the default
                             configuration (H.264), the core loads it by itself, and ``se_ready``
                             rises when the load is complete, on the fourth ``clk`` edge after
                             ``rst_n`` rises at the earliest. Load the contexts and CDFs before
@@ -115,7 +115,7 @@ To change the format:
 
 1. Finish every slice or tile with TERM and wait until STATUS bit 2 (every
    lane idle) reads 1. The core takes a new configuration only while every
-   lane is idle.
+   lane is idle and no slice or tile is open.
 2. Write the format to CONFIG.
 3. Write 1 to CONTROL bit 0 to request the load.
 4. Read CONTROL until bit 0 reads 0, then read ACTIVE to confirm the format.
@@ -133,8 +133,9 @@ read ACTIVE            0x00      0x04      0x00    0x00    0x40, format in [1:0]
 =====================  ========  ========  ======  ======  ======================
 
 A write to CONFIG during a load takes effect at the next load. STATUS and
-ACTIVE are synchronized copies of core signals and can lag them by a few
-``ring_clk`` cycles. Once every lane is idle with a request waiting,
+ACTIVE can lag the core by a few ``ring_clk`` cycles. The load waits for the
+TERM that ends every open slice or tile. Once every lane is idle with a
+request waiting and no slice or tile open,
 ``se_ready`` stays low for at least one ``clk`` cycle before the load is
 taken. A word offered between steps 3 and 4 can be taken in either format, so
 offer none there.
@@ -443,7 +444,8 @@ Known limits
   sub_mb_type in P and B slices. Other elements must be sent as FL, TU, EGK,
   UEGK or RAW words, and bins whose context depends on earlier bins as
   separate words.
-* The format is global, and it changes only while every lane is idle.
+* The format is global, and it changes only while every lane is idle and no
+  slice or tile is open.
 * The ring node number is fixed at 0, so other nodes on the ring must use
   other numbers.
 * The context and CDF memories are not cleared by any reset, and the CDF

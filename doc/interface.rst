@@ -60,7 +60,11 @@ must be low.
 Clocks and resets
 -----------------
 
-``clk`` and ``ring_clk`` are asynchronous to each other. ``rst_n`` and
+``clk`` and ``ring_clk`` are asynchronous to each other. ``clk`` runs at up to
+900 MHz and ``ring_clk`` at up to 100 MHz, in any ratio in which 32 ``clk``
+cycles last longer than three ``ring_clk`` cycles. ``ring_clk`` may stop only
+while no ring packet or configuration load is in progress, and not from a core
+reset until the load that follows it is complete. ``rst_n`` and
 ``ring_rst_n`` are asserted asynchronously and released synchronously, each
 through a two-flop synchronizer in its own clock domain. A reset must last at
 least four cycles of its clock. At power-on both resets must be asserted
@@ -80,7 +84,9 @@ Event                         Effect
                               discarded. The lanes keep running on their active configuration.
                               If a configuration load is in progress, the staged configuration
                               and the request are kept until the load has finished, and are then
-                              reset.
+                              reset. A load is in progress from the ring edge that takes the last
+                              byte of its CONTROL write. A LOAD written while an earlier load is
+                              still in its handshake is cleared.
 both together                 Everything above. The staged configuration and the request are
                               cleared at once, so the lanes start with the default configuration.
 ============================  ===================================================================
@@ -92,7 +98,13 @@ transfer on that first edge is discarded.
 After ``rst_n`` rises, no lane takes a word on the first four rising edges of
 ``clk``. The synchronizer releases the core on the second edge, the
 configuration load that follows a core reset can end on the third at the
-earliest, and ``se_ready`` rises on the fourth.
+earliest, and ``se_ready`` rises on the fourth at the earliest. The load is
+requested from the ring side, within three ``ring_clk`` cycles of the first
+``clk`` edge at which ``rst_n`` is low. It ends on the third ``clk`` edge
+after the request rises, or on the third after ``rst_n`` rises if that is
+later, and ``se_ready`` rises on the next edge. After a core reset of four
+``clk`` cycles at 900 MHz and 100 MHz, the first word can therefore be taken
+up to 29 edges after ``rst_n`` rises.
 
 The context and CDF memories are not cleared by any reset. Their contents are
 undefined after power-on and after the AV1 domain has been powered down, and
@@ -242,7 +254,9 @@ Context states
 
 The context store of a lane holds 1,024 eight-bit entries. Entries 0 to 511
 form the working bank and 512 to 1023 the saved bank. H.264 may use all 1,024
-entries as contexts. HEVC and AVS2 use the working bank.
+entries as contexts. HEVC and AVS2 use the working bank. The entry number is
+taken modulo 1024, so an HEVC context at 512 or above, or an AVS2 context at
+256 or above, reaches the saved bank.
 
 ======  ==========================  ==================================================
 Format  Entry layout                Notes
@@ -410,13 +424,15 @@ Bitstream words
 ---------------
 
 Each lane's bits fill 64-bit words from bit 63 down. A word is sent only when
-no carry from the arithmetic coder can change it. The word that holds the last
+no carry from the arithmetic coder can change it, and at the latest once a
+later 0 bit follows it or its slice, substream or tile ends. The word that holds the last
 bit of a slice, substream, tile or dump has ``bs_last`` high, and ``bs_bytes``
 gives the number of bytes in it that carry stream bits (1 to 8, counted from
 bit 63). The unused bits of that word are 0. Every other word has
 ``bs_bytes = 8``. A run of up to 65,535 unresolved one bits is held inside the
 packer; while a longer run than a word is pending, words are sent as soon as
-they are resolved.
+they are resolved. They leave one word a cycle, and the lane may stop taking
+commands until they have left.
 
 CDF_DUMP sends words ``first`` to ``first + count - 1`` (modulo 512) in order.
 Each CDF word gives four bitstream words, bits 255 to 192 first. The last of
@@ -439,7 +455,8 @@ lane takes no word for one cycle while the flush leaves the coder.
 Every accepted SE, RAW, TERM or SYM word reaches its lane's range update
 within five clock cycles of the edge on which it was accepted. In H.264, HEVC
 and AVS2 the first range update of a word comes exactly five edges after its
-acceptance, and each further group of the word one edge later. ``se_ready`` is
+acceptance. With ``bs_ready`` high and no save into the lane, each further
+group of the word follows one edge later. ``se_ready`` is
 low whenever a word accepted on that edge could wait longer. With ``bs_ready``
 high, each lane therefore sustains 0.9 Gbin/s of one-regular-bin words and
 0.45 Gsymbol/s of AV1 symbols at 900 MHz, and three lanes 2.7 Gbin/s and
@@ -459,7 +476,10 @@ a core reset. A save waits until the target's flag is clear, copies the bank
 after every earlier bin of its own lane has updated its context, and then sets
 the flag. A restore waits until its own flag is set, copies, and clears the
 flag. Each save must therefore be paired with exactly one restore in the target
-lane. Both lanes stop taking commands while a save copies. A save or restore
+lane. Both lanes stop taking commands while a save copies. The target lane
+also stops between the groups of a word that it has begun, until the copy
+ends. A save writes entries 512 to 1023 of the target lane even where H.264
+uses them as contexts. A save or restore
 takes about 70 cycles.
 
 Requests that meet on one resource
@@ -474,13 +494,15 @@ Two SYM on one CDF word, any slots         The second sees the first's adapted C
 CDF_LOAD and SYM on one word               Command order: a SYM sees every load accepted
                                            before it.
 CTX_LOAD and SE on one entry               Command order.
-CTX_SAVE and coding in the target lane     The target lane stops; its own coding and the
-                                           copy touch different banks.
+CTX_SAVE and coding in the target lane     The target lane stops taking commands, and
+                                           stops between the groups of a word that it
+                                           has begun, until the copy ends.
 CTX_REST and the save that feeds it        The restore waits for the save (full flag).
-Ring write and configuration load          The load takes the staged values as they were
-                                           when the core acknowledged the request; a write
-                                           during the handshake takes effect at the next
-                                           load.
+Ring write and configuration load          The load takes CONFIG as it was when the
+                                           request went to the core, one ``ring_clk``
+                                           cycle after the write of CONTROL bit 0, or
+                                           once an earlier load's handshake has ended. A
+                                           later write takes effect at the next load.
 Two lanes                                  Lanes are independent, except for CTX_SAVE.
 =========================================  ==================================================
 
@@ -493,13 +515,15 @@ node that served the packet, and bits 3 to 0 give the node number. bobbio-ec
 is node 0. Every packet leaves on ``ring_out`` in the order received. A packet
 for node 0 leaves with bit 6 set, and a read leaves with the register's value
 in its data bytes. A packet for another node, or one with bit 6 already set,
-leaves unchanged.
+leaves unchanged. Header bits 5 and 4 are reserved and leave unchanged, and a
+write leaves with its data bytes unchanged.
 
 =======  ==========  ======  ======  ===========================================================
 Address  Register    Access  Reset   Fields
 =======  ==========  ======  ======  ===========================================================
 0x00     ID          RO              ``0xEC00 + NUM_LANES``
-0x01     CONFIG      RW      0x0000  ``[1:0]`` format: 0 H.264, 1 HEVC, 2 AVS2, 3 AV1
+0x01     CONFIG      RW      0x0000  ``[1:0]`` format: 0 H.264, 1 HEVC, 2 AVS2, 3 AV1;
+                                     bits 15 to 2 read 0
 0x02     CONTROL     RW      0x0000  ``[0]`` LOAD: write 1 to request a configuration load;
                                      reads 1 until the core has taken the configuration
 0x03     STATUS      RO/W1C  0x0000  ``[0]`` load pending, ``[1]`` core configured,
@@ -508,14 +532,19 @@ Address  Register    Access  Reset   Fields
 0x04     ACTIVE      RO              ``[1:0]`` format that the lanes use
 =======  ==========  ======  ======  ===========================================================
 
-Unknown addresses read 0 and ignore writes. STATUS bits 1, 2, 4 and ACTIVE are
+Unknown addresses read 0 and ignore writes. STATUS bits 1, 2 and 4 are
 synchronized copies of core signals and may lag them by a few ``ring_clk``
-cycles.
+cycles. ACTIVE is kept on the ring side: it takes the loaded format when the
+core's acknowledge of a load arrives, and reads 0 from a core reset until the
+load that follows it. It may lag the lanes by a few ``ring_clk`` cycles, and it
+never shows a format that the lanes did not have.
 
 A configuration load is a four-phase handshake between the ring and the core.
-The core takes the staged CONFIG only while every lane is idle, so a format
-changes only between slices and tiles. Once every lane is idle with a request
-waiting, ``se_ready`` is low for at least one cycle, and the load is taken at
+The core takes the staged CONFIG only while every lane is idle and no slice
+or tile is open, so a format changes only between slices and tiles. A slice
+or tile opens when a lane takes a word that codes (SE, RAW, TERM of 0, SYM)
+and closes when it takes the TERM that ends it, so a load waits for that TERM.
+Once every lane is idle with a request waiting and no slice or tile open, ``se_ready`` is low for at least one cycle, and the load is taken at
 the end of that cycle if the lanes are still idle. No word is therefore taken
 at the edge of a load or at the edge before it. After a core reset the core
 asks for a load by itself.
@@ -526,8 +555,9 @@ AV1 power domain
 The AV1 coders and their CDF memories are on VDD_AV1, which the power
 controller switches. ``pwr_av1_idle`` is high only while the active format is
 not AV1, the core holds a loaded configuration, and no AV1 command is in
-flight. It is therefore low from a core reset until the configuration load
-that follows it is complete. The sequences are:
+flight. It is therefore low from the second rising edge of ``clk`` at which
+``rst_n`` is low until the configuration load that follows the reset is
+complete. The sequences are:
 
 * Power-down: wait for ``pwr_av1_idle``, assert ``pwr_av1_iso``, then switch
   VDD_AV1 off. Keep the format other than AV1 until power-up has finished.

@@ -207,9 +207,9 @@ scan-flush:
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(FINAL)/6_final.v
 
-# Everything from a clean checkout to GDS: release 1.1's flow and ECO 1 on its final database, both
-# configurations' sign-off runs, and the own scripts on both databases. Every step runs even
-# after a failure, and the summary lists them all.
+# Everything from a clean checkout to GDS: the flow, the hand-off views, the sign-off run and the
+# own scripts on the final database. Every step runs even after a failure, and the summary lists
+# them all.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_LOGS ?= build/signoff/scripts
 .PHONY: signoff
@@ -236,28 +236,6 @@ signoff:
 	step clamp-xcheck-netlist bash scripts/clamp_xcheck.sh --netlist $(FINAL)/6_final.v --work build/clamp_xcheck_netlist; \
 	step scan-flush $(MAKE) --no-print-directory scan-flush WORK=$(WORK); \
 	step idle-power $(MAKE) --no-print-directory idle-power WORK=$(WORK); \
-	eco1_verdict() { signoff run signoff/bobbio_ec_eco1.toml --record --out $(SIGNOFF_OUT)_eco1 -j $(NUM_CORES) 2>&1 | \
-		tee $(SIGNOFF_LOGS)/eco1_verdict.txt && tail -1 $(SIGNOFF_LOGS)/eco1_verdict.txt | grep -q '^SIGNOFF PASS'; }; \
-	eco1_final=$(ECO1_RESULTS); \
-	step eco1-flow $(MAKE) --no-print-directory eco1 WORK=$(WORK); \
-	step eco1-handoff $(MAKE) --no-print-directory $(HANDOFF_VIEWS) WORK=$(WORK) FINAL=$$eco1_final HANDOFF=$(ECO1)/handoff; \
-	step eco1-handoff-check $(MAKE) --no-print-directory handoff-check WORK=$(WORK) HANDOFF=$(ECO1)/handoff \
-		HANDOFF_CHECK=$(ECO1)/handoff_check; \
-	step eco1-signoff-run eco1_verdict; \
-	step eco1-check-routed $(MAKE) --no-print-directory check-routed ROUTED_ODB=$$eco1_final/6_final.odb; \
-	step eco1-check-upf $(MAKE) --no-print-directory check-upf ROUTED_ODB=$$eco1_final/6_final.odb; \
-	step eco1-slvt-share $(MAKE) --no-print-directory slvt-share ROUTED_ODB=$$eco1_final/6_final.odb; \
-	step eco1-clock-report $(MAKE) --no-print-directory clock-report CLOCK_ODB=$$eco1_final/6_final.odb \
-		CLOCK_SPEF=$$eco1_final/6_final.spef; \
-	step eco1-crossing-report $(MAKE) --no-print-directory crossing-report CROSSING_ODB=$$eco1_final/6_final.odb \
-		CROSSING_SPEF=$$eco1_final/6_final.spef; \
-	step eco1-reset-xcheck bash $(ECO1_SRC)/scripts/reset_xcheck.sh; \
-	step eco1-clamp-xcheck-rtl bash $(ECO1_SRC)/scripts/clamp_xcheck.sh --work $(ECO1)/clamp_xcheck_rtl; \
-	step eco1-clamp-xcheck-netlist bash scripts/clamp_xcheck.sh --netlist $$eco1_final/6_final.v \
-		--work $(ECO1)/clamp_xcheck_netlist; \
-	step eco1-scan-flush bash scripts/scan_flush.sh $$eco1_final/6_final.v; \
-	step eco1-idle-power $(PYTHON) scripts/idle_power.py $$eco1_final/6_final.v --work $(ECO1)/idle_power; \
-	step eco1-count-wrap bash $(ECO1_SRC)/tests/eco1/bin_count_wrap.sh; \
 	echo; echo "signoff summary (logs in $(SIGNOFF_LOGS))"; \
 	for line in "$${summary[@]}"; do echo "  $$line"; done; \
 	exit $$failed
@@ -279,62 +257,10 @@ ci-place:
 	$(MAKE) --no-print-directory check-floorplan WORK=$(WORK)
 	$(MAKE) --no-print-directory signoff-early WORK=$(WORK)
 
-# ECO 1: the bin counts, on release 1.1's final database. The changed RTL, model, bench and
-# specification are a patch to a copy of the release's sources, which stay as they are.
-ECO1 = build/eco1
-ECO1_SRC = $(ECO1)/src
-ECO1_WORK = $(ECO1)/flow
-ECO1_RESULTS = $(ECO1_WORK)/results/asap7/bobbio_ec/base
-ECO1_SYNTH = $(ECO1)/synth
-ECO1_SOURCES = rtl tb model doc constraints tests upf scripts design.json
-ECO1_SCRIPTS = eco/eco1_stage.sh eco/eco1_logic.sv eco/eco1_synth.tcl eco/eco1_insert.py eco/eco1_place.tcl \
-	eco/eco1_route.py eco/eco1_finish.tcl flow/fence.tcl flow/legalize.tcl
-# The detailed router's settings for the changed nets, as the route stage gives them
-ECO1_ROUTE_ARGS = -or_seed 7 -verbose 1 -droute_end_iter 30
-
-.PHONY: eco1-src eco1-synth eco1 eco1-handoff eco1-test
-
-# Apply the patch to a copy of the committed sources, then write the bench's expected counts
-# from the changed model and the design description that sign-off reads from the root
-eco1-src:
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_SOURCES) $(ECO1_SRC)/
-	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward < eco/eco1.patch
-	$(PYTHON) $(ECO1_SRC)/model/gen_counts.py $(ECO1_SRC)/tests/cases/* > $(ECO1)/gen_counts.log
-	$(PYTHON) eco/eco1_design.py --source $(ECO1_SRC) --out $(ECO1_SRC)/design_eco1.json
-
-# Synthesis of the changed RTL, the reference of the ECO's equivalence check
-eco1-synth: eco1-src
-	$(MAKE) --no-print-directory synth WORK=$(ECO1_SYNTH) VERILOG_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))"
-
-# The ECO stage: synthesize the ECO logic, add its cells to the release's final database, place
-# and repair them, route the changed nets, fill, and write the final views (eco/eco1_stage.sh)
-eco1: eco eco1-synth
-	$(STAGE) --stage eco1 --after eco --inputs $(ECO1_SCRIPTS) $(ECO1_SRC)/rtl $(ECO1_SYNTH)/results/asap7/bobbio_ec/base/1_2_yosys.v \
-		$(ECO1_SRC)/constraints/func.sdc flow/config.mk $(FLOW_VALUES) "eco1_route=$(ECO1_ROUTE_ARGS)" \
-		--outputs $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef -- \
-		bash -c 'rm -rf $(ECO1_WORK) && mkdir -p $(ECO1_RESULTS) && cp -r $(WORK)/lib $(ECO1_WORK)/lib && \
-		cp $(ECO1_SYNTH)/results/asap7/bobbio_ec/base/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v && \
-		ECO1_RESULTS=$(abspath $(ECO1_RESULTS)) ECO1_SOURCE_ODB=$(abspath $(FINAL))/6_final.odb \
-		ECO1_SOURCES="$(abspath eco/eco1_logic.sv $(ECO1_SRC)/rtl/ec_bin_count.sv $(ECO1_SRC)/rtl/ec_sync.sv)" \
-		ECO1_SDC=$(abspath $(ECO1_SRC))/constraints/func.sdc ECO1_WORK=$(abspath $(ECO1_WORK)) FLOW_DIR=$(abspath flow) \
-		FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO1_ROUTE_ARGS="$(ECO1_ROUTE_ARGS)" \
-		ECO1_DONT_USE="$(LAYOUT_DONT_USE)" NUM_CORES=$(NUM_CORES) bash eco/eco1_stage.sh'
-
-# Hand-off views and own checks of the ECO's database
-eco1-handoff: eco1
-	$(MAKE) --no-print-directory $(HANDOFF_VIEWS) WORK=$(WORK) FINAL=$(ECO1_RESULTS) HANDOFF=$(ECO1)/handoff
-
-# The changed copy's function: lock, design and bench, with coverage and mutants
-eco1-test: eco1-src
-	signoff run signoff/bobbio_ec_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_test -j 4
-
-# Function: lock, design, bench, coverage and mutants of release 1.1 and of ECO 1's changed copy
-# (the test command)
+# Function: lock, design, bench, coverage and mutants (the test command)
 .PHONY: test cases model-test xcheck
 test:
 	signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j 4
-	$(MAKE) --no-print-directory eco1-test
 
 # Bench cases from the reference model
 cases:

@@ -679,51 +679,3 @@ the table cut to its first two cells       ``FAIL, av1_load: the table's clock c
 stage of the committed scripts on a copy of a saved placement, then the clock
 report and the clock power with placement parasitics (fails on a missing
 placement or activity file).
-
-ECO 1 stage
------------
-
-``make eco1`` builds ECO 1 on release 1.1's final database with the scripts
-in ``eco/``, run by ``eco/eco1_stage.sh``. Each step fails the stage when it
-cannot do its part, before the next step reads a wrong database:
-
-==============================  ==============================================================
-Step                            Fails when
-==============================  ==============================================================
-``eco/eco1_synth.tcl``          Yosys finds a problem in the mapped ECO logic
-``eco/eco1_insert.py``          a port of the ECO logic binds to no flop, net or pin of the
-                                release, or to more than one flop; a cell input is tied to a
-                                constant; a new flop has no clock leaf within 45 um, or a
-                                scan chain cannot be traced from its input port
-``eco/eco1_place.tcl``          a new cell stands inside the AV1 fence after legalization,
-                                a net to release is not in the database, or more than 100
-                                changed nets are left without a global route
-``eco/eco1_route.py``           a Tcl command fails, a changed net is missing from the DEF,
-                                violations remain after the detailed route (the held nets in
-                                them are named for the next pass, up to three passes), or a
-                                changed net is left without wires
-``eco/eco1_finish.tcl``         the placement check fails after the fill
-``eco/eco1_design.py``          a source, bench, case, specification or model path of the
-                                changed copy does not exist
-==============================  ==============================================================
-
-Seen to fail on bad inputs:
-
-===============================================  ==============================================
-Bad input                                        Result
-===============================================  ==============================================
-``eco1_design.py`` on a copy without             ``eco1_design: .../rtl/ec_bin_count.sv does
-``rtl/ec_bin_count.sv``                          not exist``
-``eco1_insert.py`` leaf search on lane 2's       ``nearest free leaf net of dp2 for
-``clk_dp`` with the group register's leaves      g_lane[2].u_lane.u_bin_count.count[6]... is
-left out entirely (an earlier version)           192.3 um away``
-``eco1_route.py`` with the route stage's         ``ERROR DRT-0218`` (a guide of a net that it
-global routes of every net                       does not route)
-``eco1_place.tcl`` global routing in a session   ``1078 changed nets were not routed
-of its own (an earlier version)                  globally``
-===============================================  ==============================================
-
-The new sinks on each clock, the chains and where each group of new flops
-joined them, the legalizer's moves of the new cells and the nets that the
-detailed router released are printed in the stage's logs
-(``build/eco1/flow/logs``), and the ECO's run record quotes them.

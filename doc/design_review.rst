@@ -301,128 +301,3 @@ held for the plan as it then stood.
        The hand-off read-back of run 5's slow Liberty model, which holds the
        path from ``se_valid`` to the coder, gives the west ports 480 ps of
        setup slack with a register beside each pin.
-
-ECO 1: bin counts
------------------
-
-The plan of the bin counts (the specification's "Bin counts" section, the
-crossing scheme and the placement of the new cells) was reviewed before its
-RTL was written, by working cases through it from the requirements and that
-plan alone. Each finding below has a failing case. The tests named are those
-of the changed copy's bench, and the runs those of ``runs/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 36 7 30 23
-
-   * - Case
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - E1
-     - HEVC tiles on three lanes, pictures back to back. Lane 0 takes the
-       first word of picture N+1 at edge A, lane 1 goes idle at A + 40, and
-       the capture edge is A + 60. Lane 0's groups of N+1 land in N's
-       second snapshot, so N is over-counted and N+1 under-counted, and N+1
-       gets too few zero words.
-     - high
-     - The specification states the condition: no word of the next picture
-       is accepted on any lane until CONTROL bit 1 reads 0 after the
-       picture's second capture, and it gives the exact split otherwise.
-       The stream writer's sequence in the integration notes holds the next
-       picture. No hardware change.
-     - +test=stress (a capture while lanes are busy, checked against the
-       split's bounds, then an idle capture that makes the total exact).
-   * - E2
-     - The count flops on the BAC's ``clk_bac`` leaves, which also clock the
-       range update loop (+18.2 ps at SS), raise a leaf from 20 to about 36
-       sinks and slow it by several picoseconds, and the group register's
-       nets take the adder's loads.
-     - high
-     - The count is clocked with the group register on ``clk_dp``, so
-       ``clk_bac`` gets no new sink. Each leaf takes at most three new
-       sinks on ``clk_dp``, and leaves that clock the group register or the
-       BAC are used only when no other is near.
-     - The ECO's run record: setup slack of the range update loop before
-       and after.
-   * - E3
-     - The forced enable reaches an idle lane's gate one edge after a busy
-       lane's, so at a core reset the counts clear on different edges. A
-       capture at the second edge gives lane 0 a count of 0 and lane 1 its
-       count from before the reset.
-     - medium
-     - No snapshot is taken while the core is in reset, so a snapshot holds
-       either every lane's count from before the reset or 0 for every lane.
-     - +test=resets (a core reset with a capture pending).
-   * - E4
-     - Both resets together while a capture is pending: a capture edge can
-       come before the resets act, so "no capture takes place" is wrong.
-     - medium
-     - The specification gives the snapshot as its earlier value or the
-       counts of a capture edge before the resets. The acknowledge flop is
-       cleared by the core reset.
-     - +test=resets (both resets with a capture pending).
-   * - E5
-     - A ring reset with a capture pending: the capture can complete inside
-       the 40 ns reset, so CONTROL bit 1 may read 0 or 1 after it.
-     - medium
-     - The request and the acknowledge's synchronizer keep running through a
-       ring reset alone, and the specification allows the capture to end
-       during the reset.
-     - +test=resets (a ring reset with a capture pending).
-   * - E6
-     - "The third or fourth edge": the only constraint on the request path
-       is one ``clk`` period, and clock insertion differs, so the capture can
-       fall on the fifth edge.
-     - medium
-     - The specification states the loading edge of the request and gives
-       the third to fifth edge.
-     - +test=stress (the capture bounds use the fifth edge).
-   * - E7
-     - The count has no format term, and nothing said that AV1 RAW and TERM
-       words stay away from the group register, or how a TERM group and the
-       AVS2 flush are counted.
-     - medium
-     - No word reaches the binarizer in AV1 (the input stage gates it), a
-       TERM group has ``grp_reg`` and ``grp_nbyp`` at 0 and counts one bin,
-       and the AVS2 flush is not a group. The plan states all three.
-     - Every case run compares the counts with the model's: +test=av1 (no
-       change), +test=avs2 with the flush case.
-   * - E8
-     - A capture write that arrives while the acknowledge of the previous
-       capture is still high is cleared by it, and bit 1 reads 0 with no
-       capture.
-     - medium
-     - The specification makes a write ignored while bit 1 reads 1 (it reads
-       1 until the acknowledge is low again), and writing 0 to bit 1 has no
-       effect.
-     - +test=ring (a second capture write while the first is pending).
-   * - E9
-     - Software that runs the sequence on release 1.1 reads 0 at every BINS
-       address and appends no zero words.
-     - medium
-     - FEATURES at 0x09 reads 0x0001, and the sequence starts by reading it.
-       Release 1.1 reads 0 there.
-     - +test=ring (FEATURES).
-   * - E10
-     - The snapshot of lane 2, at y above 121 um, drives 32 nets to the read
-       multiplexer beside the ring, 120 um and more away, and the plan
-       allowed only sizing and hold buffers.
-     - medium
-     - Repair on the new nets also buffers for slew and capacitance, and
-       sign-off checks every new pin's slew.
-     - Sign-off electrical and slack on the ECO's database.
-   * - E11
-     - The capture flops on ``clk`` had no chain, and the idle power
-       statement left them out.
-     - low
-     - They join chain 0, and the plan counts 99 new clock pins on ``clk``.
-     - The scan flush and the idle power script on the ECO's netlist.
-   * - E12
-     - The width derivation gave figures with the raw-data term but named
-       only the byte term, and left out H.264's 4:4:4 profile (1.33 x 10^9
-       bins at level 6.2).
-     - low
-     - The specification gives both terms in a table, with that profile.
-     - The specification.

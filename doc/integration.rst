@@ -261,44 +261,6 @@ bumps                  As ``flow/bumps.py`` places them, each rail from its own 
 routing                No chip routing over the block, which uses M1 to M9.
 =====================  ==============================================================================
 
-Counting bins for the zero words
---------------------------------
-
-Release 1.2 counts the bins that each lane's arithmetic coder codes, so that
-the stream writer can append the ``cabac_zero_word`` that ITU-T H.264 clause
-7.4.2.10 and the same rule of ITU-T H.265 require. The registers, the capture
-and the exact content of a reading are given under "Bin counts" in the
-interface specification of release 1.2. The counts take no part in the
-bitstream, and with release 1.1 FEATURES reads 0, so check it once before you
-use them.
-
-For each picture:
-
-1. Capture before the picture's first word is accepted: write CONTROL with
-   bit 1 set, read CONTROL until bit 1 is 0, and read BINS0_LO to BINS2_HI.
-   This is usually the second capture of the previous picture.
-2. Send the picture, and wait until every lane has taken its last TERM and
-   STATUS bit 2 (every lane idle) reads 1.
-3. Capture again in the same way, and offer no word of the next picture on
-   any lane until CONTROL bit 1 has read 0. A word of the next picture that a
-   lane takes before the capture edge is counted with this picture.
-4. The picture's bin count ``B`` is the sum over the lanes of the difference
-   between the two readings of each lane, each difference taken modulo 2^32.
-
-With ``N`` the number of bytes of the picture's VCL NAL units as written,
-``R`` the raw-data term (``RawMbBits * PicSizeInMbs`` in H.264,
-``RawMinCuBits * PicSizeInMinCbsY`` in H.265) and ``t`` the general_tier_flag
-(0 in H.264), the rule is ``B <= (32 + 4t) / 3 * N + R / 32``. It holds when
-``N`` reaches
-
-``N_min = ceil(3 * (32 * B - R) / (32 * (32 + 4t)))``
-
-Each ``cabac_zero_word`` goes into the NAL unit as the three bytes
-``0x000003``, so the number of zero words to append after the picture's last
-slice is ``k = max(0, ceil((N_min - N) / 3))``. For H.264 the denominator is
-1024. Compute ``B`` and ``32 * B - R`` in 64 bits, because ``32 * B`` passes
-2^32 for a count above 2^27.
-
 Hand-off views
 --------------
 

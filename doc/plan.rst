@@ -535,114 +535,6 @@ synchronizer's first stage, because the last flop drives ``scan_out`` without
 a mux. Clock gates pass the clock in ``test_mode``. The AV1 chain outputs pass through the clamps, so they read 0
 while ``pwr_av1_iso`` is high, and the AV1 chains are tested with VDD_AV1 on.
 
-Bin counts (ECO 1)
-------------------
-
-Release 1.2 adds a count of coded bins to each lane, read through the ring,
-so that the stream writer can append the ``cabac_zero_word`` that H.264 and
-HEVC require. What the counts mean, the registers and the outcome of every
-request that meets a capture are given under "Bin counts" in the interface
-specification of the changed sources. The change is built as a functional ECO
-on release 1.1's final database, so that release 1.1's RTL, flow and database
-stay as they are. ``make eco1-src`` applies ``eco/eco1.patch`` to a copy of the
-sources in ``build/eco1/src``, and ``make eco1`` builds the ECO.
-
-Logic
-~~~~~
-
-================  =============  ==========  ===============================================
-Part              Module         Clock       Content
-================  =============  ==========  ===============================================
-lane count        ec_bin_count   ``clk_dp``  32-bit count, cleared by the core reset; adds
-                  (one a lane)   (lane's)    ``grp_reg + grp_nbyp + (grp_kind == TERM)``
-                                             while ``grp_valid`` is high
-capture request   ec_ring        ring_clk    set by a CONTROL write with bit 1, cleared by
-                                             the returned acknowledge; kept through a ring
-                                             reset alone, cleared by both resets together
-capture           ec_ring        clk         two-flop synchronizer of the request, the
-                                             acknowledge flop, 96 snapshot flops without
-                                             reset, loaded at the capture edge, never while
-                                             the core is in reset
-acknowledge       ec_ring        ring_clk    two-flop synchronizer back to the ring
-read data         ec_ring        ring_clk    FEATURES, CONTROL bit 1 and the six BINS
-                                             registers join the read multiplexer
-================  =============  ==========  ===============================================
-
-The count is taken from the group register at the BAC's input (``grp_valid``,
-``grp_kind``, ``grp_reg`` and ``grp_nbyp``), which the BAC takes one edge
-before the range update. The count is clocked with that register, on the
-lane's ``clk_dp``, whose gate is open at every edge at which ``grp_valid`` is
-high, because the register clears itself on that edge. The BAC's
-``clk_bac`` gets no new sink and the range update loop (the C3 registers and
-``coder_range``), which has the least setup slack in the block, gets no new
-load. No word reaches the binarizer in AV1, so the count needs no format
-term. The snapshot must load while every lane may be idle, so its 96 flops and
-the capture flops hang on ungated ``clk`` leaves. Their 99 clock pins are the
-addition to the idle power.
-
-Crossings
-~~~~~~~~~
-
-============================  =============  ==========================================
-Signal                        Scheme         Reason
-============================  =============  ==========================================
-capture request to ``clk``    synchronizer   two flops on ``clk``; the request is a
-                                             level held until the acknowledge returns
-acknowledge to ``ring_clk``   synchronizer   two flops on ``ring_clk``; held until the
-                                             request is seen low
-snapshot to the read data     qualified      loaded only at a capture edge, which
-                                             lies between the rise of the request and
-                                             the return of the acknowledge; the read
-                                             multiplexer passes it only while neither
-                                             the request nor the synchronized
-                                             acknowledge is high, and returns 0
-                                             otherwise
-============================  =============  ==========================================
-
-The existing constraint between the clocks (a maximum delay of one ``clk``
-period, no hold check) bounds the skew between the bits of a BINS register.
-
-ECO stage
-~~~~~~~~~
-
-No tool computes a functional patch, so the ECO's logic is written by hand
-against release 1.1's netlist in ``eco/eco1_logic.sv``. It takes the release's
-registers from their QN pins and the D nets of the ring registers whose next
-state changes (``ring_out``, ``skid_byte`` and ``read_high[6]``, which stands
-for the ID's high byte), and puts a multiplexer in front of each D input for
-the new and changed addresses. The release's read logic therefore keeps
-serving every other address, and no cell of the release is removed. The count
-modules come from the changed RTL unchanged. Sign-off's equivalence check
-proves the result against the synthesized changed RTL.
-
-=========================  ===================================================================
-Step                       What it does
-=========================  ===================================================================
-``eco/eco1_synth.tcl``     Yosys maps the ECO logic to RVT and LVT cells, with the counts'
-                           adders as parallel-prefix trees, and keeps register names
-``eco/eco1_insert.py``     adds the cells to the final database, binds the logic's ports to
-                           the release's nets, seeds each count and snapshot beside its lane's
-                           group register and the ring's flops beside the ring, hangs each new
-                           flop on the nearest leaf of its clock (at most 3 a leaf on
-                           ``clk_dp``, 8 on ``clk``, 4 on ``ring_clk``), and links the new flops
-                           into the chains: each lane's count into its lane's chain, the
-                           snapshot and capture flops into chain 0, the ``ring_clk`` flops
-                           into chain ``2L``
-``eco/eco1_place.tcl``     lists and removes the fill, legalizes the new cells with every
-                           cell of the release locked, repairs slew, capacitance and hold on
-                           the new nets alone (every cell and net of the release is held),
-                           legalizes again, and routes the changed nets globally
-``eco/eco1_route.py``      routes the changed nets in detail, with every other net held as
-                           fixed metal
-``eco/eco1_finish.tcl``    puts back every fill cell of the release that no new cell covers,
-                           fills the rest, and connects the rails; the flow's final report and
-                           GDS steps follow
-=========================  ===================================================================
-
-Every new cell is on VDD and stands outside the AV1 region, and the placement
-step fails if one does not. The new registers join existing leaf nets, so no
-tree is rebuilt.
-
 Verification
 ------------
 

@@ -74,8 +74,7 @@
       "+test=slices",
       "+test=wavefront",
       "+test=workload_regular",
-      "+test=workload_av1",
-      "+test=active_reset"
+      "+test=workload_av1"
     ]
   },
   "spec": "doc/interface.rst",

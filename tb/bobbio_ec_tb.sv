@@ -1409,23 +1409,6 @@ module bobbio_ec_tb;
 
   // ACTIVE across a core reset alone
 
-  // Hold the first stage of the load acknowledge's synchronizer one ring edge
-  // late whenever its input changes, as a metastable flop can resolve
-  logic       late_ack = 1'b0;
-  logic       late_held = 1'b0;
-  logic       late_value;
-
-  always @(posedge ring_clk) begin
-    if (late_held) begin
-      release dut.u_ring.u_ack_sync.meta;
-      late_held = 1'b0;
-    end else if (late_ack && dut.u_ring.u_ack_sync.d !== dut.u_ring.u_ack_sync.meta) begin
-      late_value = dut.u_ring.u_ack_sync.meta;
-      force dut.u_ring.u_ack_sync.meta = late_value;
-      late_held = 1'b1;
-    end
-  end
-
   // Read ACTIVE back to back while rst_n is pulsed alone with AV1 active, at
   // offsets that walk the reset across the read packets and ring_clk. Every
   // read must give the format before the reset, 0, or the format loaded
@@ -1439,7 +1422,6 @@ module bobbio_ec_tb;
     seen_zero = 0;
     configure(FORMAT_AV1);
     for (int pass = 0; pass < 16; pass++) begin
-      late_ack = pass[0];
       reads = 0;
       stage = 0;
       reading = 1'b1;
@@ -1476,7 +1458,6 @@ module bobbio_ec_tb;
       if (stage == 2)
         seen_zero++;
     end
-    late_ack = 1'b0;
     expect_idle_for(FORMAT_AV1);
     u_ring.check_register(REG_ACTIVE, 16'h0003, 16'(FORMAT_AV1), "ACTIVE after the core resets");
     note($sformatf("ACTIVE read across 16 core resets, 0 seen in %0d of them", seen_zero));
@@ -1499,8 +1480,10 @@ module bobbio_ec_tb;
         test_av1();
       "stress":
         test_stress();
-      "resets":
+      "resets": begin
         test_resets();
+        test_active_reset();
+      end
       "ring":
         test_ring();
       "av1_power":

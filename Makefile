@@ -232,6 +232,7 @@ signoff:
 	step clock-report $(MAKE) --no-print-directory clock-report WORK=$(WORK); \
 	step crossing-report $(MAKE) --no-print-directory crossing-report WORK=$(WORK); \
 	step reset-xcheck bash scripts/reset_xcheck.sh; \
+	step active-late bash tests/crossing/active_late.sh; \
 	step clamp-xcheck-rtl bash scripts/clamp_xcheck.sh --work build/clamp_xcheck_rtl; \
 	step clamp-xcheck-netlist bash scripts/clamp_xcheck.sh --netlist $(FINAL)/6_final.v --work build/clamp_xcheck_netlist; \
 	step scan-flush $(MAKE) --no-print-directory scan-flush WORK=$(WORK); \
@@ -257,10 +258,15 @@ ci-place:
 	$(MAKE) --no-print-directory check-floorplan WORK=$(WORK)
 	$(MAKE) --no-print-directory signoff-early WORK=$(WORK)
 
-# Function: lock, design, bench, coverage and mutants (the test command)
-.PHONY: test cases model-test xcheck
+# Function: lock, design, bench, coverage and mutants, and the bench's ACTIVE test with a late
+# synchronizer (the test command)
+.PHONY: test cases model-test xcheck active-late
 test:
 	signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j 4
+	$(MAKE) --no-print-directory active-late
+
+active-late:
+	bash tests/crossing/active_late.sh
 
 # Bench cases from the reference model
 cases:

@@ -35,9 +35,8 @@ module reset_x_tb;
   logic [2*L:0]      scan_in;
   logic [2*L:0]      scan_out;
 
-  bobbio_ec #(
-    .NUM_LANES (L)
-  ) dut (
+  // The default NUM_LANES is used, so that a netlist binds the same way
+  bobbio_ec dut (
     .*
   );
 
@@ -66,6 +65,28 @@ module reset_x_tb;
   int errors;
   int checks;
   int iso_value;
+  int start_errors = 0;
+
+  // Every flip-flop and memory word of a netlist must start unknown. The
+  // script lists them in reset_x_start.svh, and they are looked at before the
+  // first clock edge, so that a model that sets them is caught.
+`ifdef NETLIST
+  function automatic void start_known(input string name);
+    if (start_errors < 10) begin
+      $display("  known at the start: %s", name);
+    end
+    start_errors = start_errors + 1;
+  endfunction
+
+  `include "reset_x_start.svh"
+
+  initial begin
+    #(1);
+    check_start();
+    $display("reset_x_tb: %0d flip-flops and %0d memory words and read registers looked at before the first clock edge, %0d known",
+             START_FLOPS, START_WORDS, start_errors);
+  end
+`endif
 
   initial begin
     errors = 0;
@@ -114,7 +135,7 @@ module reset_x_tb;
     $display("reset_x_tb: at the end se_ready=%b bs_valid=%b bs_last=%b ring_in_ready=%b ring_out_valid=%b pwr_av1_idle=%b",
              se_ready, bs_valid, bs_last, ring_in_ready, ring_out_valid, pwr_av1_idle);
     $display("reset_x_tb: %0d checks, %0d with an unknown control output", checks, errors);
-    if (errors == 0) begin
+    if (errors == 0 && start_errors == 0) begin
       $display("RESET XCHECK PASS");
     end else begin
       $display("RESET XCHECK FAIL");

@@ -180,7 +180,7 @@ CLOCK_ODB ?= $(FINAL)/6_final.odb
 CLOCK_SPEF ?= $(FINAL)/6_final.spef
 CROSSING_ODB ?= $(FINAL)/6_final.odb
 CROSSING_SPEF ?= $(FINAL)/6_final.spef
-.PHONY: check-routed check-upf slvt-share clock-report crossing-report scan-flush idle-power
+.PHONY: check-routed check-upf slvt-share clock-report crossing-report reset-xcheck-netlist scan-flush idle-power
 
 check-routed:
 	$(PYTHON) scripts/check_floorplan.py --odb $(ROUTED_ODB) --config flow/config.mk --routed
@@ -200,6 +200,9 @@ crossing-report:
 		CROSSING_LIBS="$(call flow_setting,SLOW_LIB_FILES)" WEST_STRIP=$(call flow_setting,WEST_STRIP) \
 		AV1_WIDTH=$(call flow_setting,AV1_WIDTH) SOUTH_CHANNEL=$(call flow_setting,SOUTH_CHANNEL) \
 		$(OPENROAD) scripts/crossing_report.tcl
+
+reset-xcheck-netlist:
+	bash scripts/reset_xcheck.sh --netlist $(FINAL)/6_final.v --work build/reset_xcheck_netlist
 
 scan-flush:
 	bash scripts/scan_flush.sh $(FINAL)/6_final.v
@@ -232,6 +235,7 @@ signoff:
 	step clock-report $(MAKE) --no-print-directory clock-report WORK=$(WORK); \
 	step crossing-report $(MAKE) --no-print-directory crossing-report WORK=$(WORK); \
 	step reset-xcheck bash scripts/reset_xcheck.sh; \
+	step reset-xcheck-netlist bash scripts/reset_xcheck.sh --netlist $(FINAL)/6_final.v --work build/reset_xcheck_netlist; \
 	step clamp-xcheck-rtl bash scripts/clamp_xcheck.sh --work build/clamp_xcheck_rtl; \
 	step clamp-xcheck-netlist bash scripts/clamp_xcheck.sh --netlist $(FINAL)/6_final.v --work build/clamp_xcheck_netlist; \
 	step scan-flush $(MAKE) --no-print-directory scan-flush WORK=$(WORK); \

@@ -401,6 +401,80 @@ and a rise in mid-traffic are tested at the ports by the bench run
 in the sign-off's gate-level simulation, on run 5's synthesized and final
 netlists from all four starts.
 
+Reset test
+----------
+
+The reset test starts the block in a four-state simulation (Icarus Verilog)
+with every flip-flop and memory word unknown. Every input is held known with
+both resets asserted for eight ``ring_clk`` cycles, and after their release
+``se_ready``, ``bs_valid``, ``bs_last``, ``ring_in_ready``, ``ring_out_valid``
+and ``pwr_av1_idle`` must be known at every falling edge of either clock for
+200 ``clk`` cycles. It runs once with ``pwr_av1_iso`` low and once with it
+high. Run it on the RTL or on a netlist:
+
+.. code-block:: sh
+
+   bash scripts/reset_xcheck.sh [RTL_DIR | --netlist FILE] [--work DIR]
+
+With ``--netlist``, the netlist is simulated with the kit's cell models and
+the memory models in ``rtl/macros``, and the script refuses any model with an
+initial statement, an initializer or a two-state type. The testbench also
+fails if a flip-flop, memory word or memory read register is known before the
+first clock edge, so that a model that starts its state known is caught. The
+default work folder is ``build/reset_xcheck``, and ``make signoff`` runs the
+netlist mode on the final netlist.
+
+The netlist below is the synthesis of the committed RTL, with 8,785
+flip-flops. Each run takes both values of ``pwr_av1_iso``:
+
+===================================  ======  ============================  =====
+Design                               Result  Checks with an unknown        Time
+                                             control output, in each run
+===================================  ======  ============================  =====
+RTL                                  pass    0 of 400                      1 s
+synthesized netlist (``1_2_yosys``)  fail    366 of 400                    20 s
+===================================  ======  ============================  =====
+
+On the synthesized netlist ``se_ready`` and ``pwr_av1_idle`` turn unknown at
+111.2 ns, 31 ``clk`` cycles after the release, and ``bs_valid`` and
+``bs_last`` of lanes 1 and 2 follow. The source is ``run[4]`` of the packer in
+lanes 0 and 1. It is reset, and it takes an unknown value at the first clock
+edge after its reset ends (79.5 ns), although the lane is idle. Its
+next-state gates combine ``head_count[4]`` with its own inverse, and
+``head_count`` has no reset and is never loaded while the lane is idle, so
+Icarus gives x for a term that is 0 for either value. With ``head_count[4]``
+of every lane held at 0, and in a second simulation at 1, the test passes
+with either value of ``pwr_av1_iso``, which points to gate-level pessimism
+rather than a missing reset. The check stays as it is and is listed in
+``signoff/pending``.
+
+The check fails on these bad inputs:
+
+============================================  ======================================================
+Bad input                                     Result
+============================================  ======================================================
+lane 2's ``u_packer.head_valid`` reset cut    ``bs_valid[2]`` and ``bs_last[2]`` unknown from 81.2 ns,
+                                              four ``clk`` cycles after the release, and 396 of 400
+                                              checks unknown in each run
+cell models that start flip-flops at 0        the script stops before compiling (``may start state
+                                              known``)
+the same, with the model check left out       the testbench finds all 8,785 flip-flops known at the
+                                              start and fails, although no control output is unknown
+============================================  ======================================================
+
+The cut reset is the synthesized netlist with input B of the AOI21 that
+drives the flip-flop's D pin, its reset term, tied to 0. The models are the
+kit's with ``initial q = 1'b0`` added to the flip-flop primitive.
+
+The test has not run on a final netlist yet. A copy of the synthesized
+netlist with SDFH scan flip-flops, a clock buffer, tap and fill cells and
+instance names holding ``/`` gave the same 366 of 400. The start check leaves
+out the six synchronizer flip-flops, which have an asynchronous set or reset
+and take their value as soon as the resets are asserted, and the latches of
+the clock gates, which are open while the clock is low. The memory models
+take an unknown enable as inactive, so an unknown write enable corrupts no
+word there.
+
 Mutants
 -------
 

@@ -402,32 +402,33 @@ report and GDS steps then write the ``6_final`` files there. The results of
 with one line for each step. It exits with an error if any step fails, but it
 runs them all.
 
-=================  ==============================================================================
-Step               What it runs
-=================  ==============================================================================
-flow               ``make eco``: the flow to GDS and the timing ECO
-handoff            every hand-off view
-handoff-check      ``scripts/handoff_readback.tcl``: the LEF and each corner's Liberty read back in a
-                   fresh session, and the block timed as an instance at a top
-signoff-run        ``signoff run signoff/bobbio_ec.toml`` on the ECO's results, which passes only
-                   on SIGNOFF PASS
-check-routed       ``scripts/check_floorplan.py --routed``: utilization, keep-outs, pin sides,
-                   macro orientation, signal wires on M2 to M7, supply straps on M8 and M9 with
-                   cell rails on M1 and M2, and the rail of every cell, tap and fill cell by its
-                   position inside or outside the AV1 fence
-check-upf          ``scripts/check_upf.py``: domains, rails, clamps, crossings, straps and bumps
-                   against the UPF
-slvt-share         ``scripts/slvt_share.tcl``: SLVT at most 32% of the cells
-clock-report       ``scripts/clock_report.tcl``: insertion delay and skew at the slow corner by
-                   clock and by group, the AV1 clock buffers in the fence, and the root gates
-                   beside the clock pin with their enable flops
-crossing-report    ``scripts/crossing_report.tcl``: the always-on nets over the AV1 fence against
-                   the plan's structure, with their slack
-reset-xcheck       the four-state reset test on the RTL
-clamp-xcheck       the four-state clamp and power-return test on the RTL and the final netlist
-scan-flush         the scan shift simulation through every chain on the final netlist
-idle-power         idle against full-load standard-cell power on the final netlist
-=================  ==============================================================================
+====================  ==============================================================================
+Step                  What it runs
+====================  ==============================================================================
+flow                  ``make eco``: the flow to GDS and the timing ECO
+handoff               every hand-off view
+handoff-check         ``scripts/handoff_readback.tcl``: the LEF and each corner's Liberty read back in a
+                      fresh session, and the block timed as an instance at a top
+signoff-run           ``signoff run signoff/bobbio_ec.toml`` on the ECO's results, which passes only
+                      on SIGNOFF PASS
+check-routed          ``scripts/check_floorplan.py --routed``: utilization, keep-outs, pin sides,
+                      macro orientation, signal wires on M2 to M7, supply straps on M8 and M9 with
+                      cell rails on M1 and M2, and the rail of every cell, tap and fill cell by its
+                      position inside or outside the AV1 fence
+check-upf             ``scripts/check_upf.py``: domains, rails, clamps, crossings, straps and bumps
+                      against the UPF
+slvt-share            ``scripts/slvt_share.tcl``: SLVT at most 32% of the cells
+clock-report          ``scripts/clock_report.tcl``: insertion delay and skew at the slow corner by
+                      clock and by group, the AV1 clock buffers in the fence, and the root gates
+                      beside the clock pin with their enable flops
+crossing-report       ``scripts/crossing_report.tcl``: the always-on nets over the AV1 fence against
+                      the plan's structure, with their slack
+reset-xcheck          the four-state reset test on the RTL
+reset-xcheck-netlist  the four-state reset test on the final netlist
+clamp-xcheck          the four-state clamp and power-return test on the RTL and the final netlist
+scan-flush            the scan shift simulation through every chain on the final netlist
+idle-power            idle against full-load standard-cell power on the final netlist
+====================  ==============================================================================
 
 The clock report takes its limits from ``CLOCK_SKEW_LIMIT`` (60 ps),
 ``CLOCK_INSERTION_LIMIT`` (350 ps), ``CLOCK_GATE_DISTANCE`` (10 um) and ``CLOCK_LEAF_DISTANCE`` (20 um). For

@@ -158,10 +158,20 @@ module ec_packer (
     end
   end
 
+  // Reset the count, although no idle cycle reads it. In a four-state gate
+  // netlist an unknown count reaches the run through a gate and its inverse
+  // and makes the run unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_count <= 5'd0;
+    end else if (head_load) begin
+      head_count <= pop_count;
+    end
+  end
+
   // Register the entry with the bits before its last zero aligned to bit 15
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_count   <= pop_count;
       head_carry   <= pop_value[pop_count];
       head_zero    <= pop_zero;
       head_trail   <= pop_trail;

@@ -594,6 +594,128 @@ def case_power(lanes, seed):
     return result
 
 
+# CDF counter lanes with bits 15 to 6 set in the loaded words
+COUNTS = (0, 4, 15, 16, 31, 32, 30, 5)
+COUNTER_HIGH = (0x5B80, 0xFFC0, 0x0040, 0x8000, 0x2A40, 0x7FC0, 0x1240, 0xA5C0)
+
+
+def counter_word(cdfs, address, cdf_class, first):
+    counts = COUNTS[first:] + COUNTS[:first]
+    word = cdfs.make_word(address, cdf_class, counts=counts)
+    lanes = av1.SLOT_LANES[cdf_class]
+    for slot in range(16 // lanes):
+        shift = 16 * (lanes * slot + lanes - 1)
+        word |= COUNTER_HIGH[(first + slot) % len(COUNTER_HIGH)] << shift
+    cdfs.values[address] = word
+    return word
+
+
+def counter_tile(rng, cdfs, addresses):
+    """Two adapting SYMs back to back on most slots, one SYM without
+    adaptation on the last slot of each word, and a slot of another word
+    between, so that write-back meets forwarding on the word address."""
+    tile = []
+    for address in addresses:
+        cdf_class, layout = cdfs.layout[address]
+        slots = len(layout)
+        for slot in range(slots):
+            if slots > 1 and slot == slots - 1:
+                tile.append(cdfs.random_sym(address, slot, 0))
+                continue
+            tile += [cdfs.random_sym(address, slot, 1), cdfs.random_sym(address, slot, 1)]
+            if slot == 0:
+                other = rng.choice(addresses)
+                tile.append(cdfs.random_sym(other, 0, 1))
+    return tile
+
+
+def case_cdf_counter(lanes, seed):
+    result = []
+    for lane in range(lanes):
+        rng = random.Random(f"{seed}-{lane}")
+        cdfs = CdfSet(rng)
+
+        # every class, at addresses in the first memory, across the boundary and at the top
+        base = (12, 253, 505)[lane % 3]
+        classes = (0, 1, 2, 2, 3, 3, 3)
+        words = [(base + index, counter_word(cdfs, base + index, cdf_class, index + lane))
+                 for index, cdf_class in enumerate(classes)]
+        addresses = [address for address, _ in words]
+        commands = load_words(rng, words)
+
+        # a tile on the loaded words, then a dump of them all, twice
+        for _ in range(2):
+            tile = counter_tile(rng, cdfs, addresses)
+            tile.insert(rng.randrange(len(tile) + 1), random_raw(rng))
+            commands += tile + [term(1), cdf_dump(base, len(words))]
+        result.append(commands)
+    return result
+
+
+# Slices and tiles left open while a configuration load is requested. The
+# bench stops each lane after the word that opens its slice (the first TERM
+# 0) or tile (the first SYM), requests the load, and then sends the rest.
+def slice_rest(rng, ctx_low, ctx_high):
+    words = [random_se(rng, kind, rng.randrange(ctx_low, ctx_high)) for kind in (FL, TU, EGK, UEGK, TAB, FL, TU)]
+    words.insert(rng.randrange(len(words) + 1), random_raw(rng))
+    return words + [term(1)]
+
+
+def mps_opening(pair, ctx):
+    # pStateIdx 62 and valMps 0 in both entries: each MPS takes 2 from
+    # codIRange, so no bit leaves
+    return [ctx_load(pair, 0x7C7C), one_bin(ctx, 0), one_bin(ctx + 1, 0)]
+
+
+def case_load_slice(lanes, seed, opened):
+    result = []
+    for lane in range(lanes):
+        rng = random.Random(f"{seed}-{lane}")
+        if lane not in opened:
+            result.append([])
+            continue
+        rest = slice_rest(rng, 12, 120)
+        if opened[lane] == "term":
+            commands = load_contexts(rng, rest, H264) + [term(0)] + rest
+        else:
+            pair = 5 if lane == 1 else 100 + lane
+            commands = load_contexts(rng, rest, H264) + mps_opening(pair, 2 * pair) + [term(0)] + rest
+        result.append(commands)
+    return result
+
+
+def case_load_slice_tile(lanes, seed):
+    result = []
+    for lane in range(lanes):
+        rng = random.Random(f"{seed}-{lane}")
+        if lane != 2:
+            result.append([])
+            continue
+        cdfs = CdfSet(rng)
+        words = [(40 + index, cdfs.make_word(40 + index, index % 4)) for index in range(4)]
+        tile = [cdfs.random_sym() for _ in range(30)]
+        tile.insert(rng.randrange(len(tile) + 1), random_raw(rng))
+
+        # symbol 0 of a binary CDF with icdf 1024 shifts low by one bit,
+        # the bit that a tile drops, so the packer stays empty
+        likely = 0
+        for slot in range(8):
+            likely = av1.write_slot(likely, 0, slot, [1024], 0)
+        words.append((60, likely))
+        result.append(load_words(rng, words) + [sym(60, 0, 0, 2, 0, 1)] + tile + [term(1)])
+    return result
+
+
+def case_load_slice_next(lanes, seed):
+    result = []
+    for lane in range(lanes):
+        rng = random.Random(f"{seed}-{lane}")
+        words = [random_se(rng, kind, rng.randrange(80)) for kind in (FL, TU, TR, EGK, UEGK, REM, TAB)]
+        words += [random_raw(rng), term(0), one_bin(rng.randrange(80), 1), term(1)]
+        result.append(load_contexts(rng, words, AVS2) + words)
+    return result
+
+
 CASES = {
     "h264": (H264, lambda lanes: case_bac(H264, lanes, "h264")),
     "hevc": (HEVC, lambda lanes: case_bac(HEVC, lanes, "hevc")),
@@ -609,6 +731,12 @@ CASES = {
     "reset_b": (HEVC, lambda lanes: case_traffic(HEVC, lanes, "reset_b", 2)),
     "power_a": (AV1, lambda lanes: case_power(lanes, "power_a")),
     "power_b": (AV1, lambda lanes: case_power(lanes, "power_b")),
+    "cdf_counter": (AV1, lambda lanes: case_cdf_counter(lanes, "cdf_counter")),
+    "load_slice_term": (H264, lambda lanes: case_load_slice(lanes, "load_slice_term", {0: "term"})),
+    "load_slice_mps": (H264, lambda lanes: case_load_slice(lanes, "load_slice_mps", {1: "mps"})),
+    "load_slice_pair": (H264, lambda lanes: case_load_slice(lanes, "load_slice_pair", {0: "term", 2: "mps"})),
+    "load_slice_tile": (AV1, lambda lanes: case_load_slice_tile(lanes, "load_slice_tile")),
+    "load_slice_next": (AVS2, lambda lanes: case_load_slice_next(lanes, "load_slice_next")),
 }
 
 

@@ -1407,6 +1407,267 @@ module bobbio_ec_tb;
     u_ring.check_register(REG_STATUS, 16'h0018, 16'h0000, "STATUS after clearing bit 3 again");
   endtask
 
+  // Read a register once and compare the bits under a mask. Unlike the
+  // ring driver's checks, every mismatch is printed.
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] mask, input logic [15:0] expected,
+                                 input string what);
+    logic [15:0] value;
+    u_ring.read_register(address, value);
+    if ((value & mask) !== (expected & mask))
+      error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+  endtask
+
+  // Read a register until the masked bits match, and go on with an error if they never do
+  task automatic await_register(input logic [7:0] address, input logic [15:0] mask, input logic [15:0] expected,
+                                input int tries, input string what);
+    logic [15:0] value;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      u_ring.read_register(address, value);
+      if ((value & mask) === (expected & mask))
+        return;
+    end
+    error($sformatf("%s: register %h still reads %h after %0d reads, expected %h under mask %h",
+                    what, address, value, tries, expected, mask));
+  endtask
+
+  // Both resets together between the scenarios of a test, with the
+  // defaults checked as at power-on
+  task automatic restart_both();
+    restart_lanes();
+    ready_hold = '0;
+    gap_percent = 0;
+    ready_mode = 0;
+    idle_expect = -1;
+    u_ring.set_ready_mode(0);
+    power_on();
+    active_format = FORMAT_H264;
+    av1_active = 1'b0;
+  endtask
+
+  // Wait for every command and word of the given lanes, and go on with an
+  // error if they stop short, so that the scenarios after it still run
+  task automatic settle_lanes(input logic [LANES-1:0] lanes, input int stall_limit);
+    int   idle_cycles;
+    int   activity;
+    logic done;
+    idle_cycles = 0;
+    activity = lane_activity();
+    forever begin
+      done = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        if (lanes[l] && (sent_count[l] != command_count[l] || received_count[l] != expect_count[l]))
+          done = 1'b0;
+      if (done)
+        break;
+      @(negedge clk);
+      if (lane_activity() != activity) begin
+        activity = lane_activity();
+        idle_cycles = 0;
+      end else begin
+        idle_cycles++;
+        if (idle_cycles > stall_limit) begin
+          error($sformatf("case %s: lanes %b made no progress for %0d cycles", case_name, lanes, stall_limit));
+          show_lanes();
+          return;
+        end
+      end
+    end
+    step(64);
+  endtask
+
+  // CDF write-back
+
+  task automatic test_cdf_counter();
+    restart_both();
+    note("cdf_counter: adapting SYMs on counter lanes loaded with bits 15 to 6 set, then CDF_DUMP");
+    run_case("cdf_counter", 0, 0, 4000);
+    note("cdf_counter: again with input gaps and bs_ready stretches");
+    run_case("cdf_counter", 30, 1, 6000);
+  endtask
+
+  // Ring reset behind a load request
+
+  // Write LOAD to CONTROL and assert ring_rst_n so that the reset acts on
+  // ring edge number late after the edge that takes the write's last byte.
+  // The reset is held over five ring edges, and ID is read in the first
+  // ring cycle after it.
+  task automatic reset_behind_load(input int late);
+    int         taken;
+    logic [7:0] header;
+    logic [7:0] address;
+    logic [7:0] low;
+    logic [7:0] high;
+    taken = u_ring.accepted_bytes + 4;
+    u_ring.send_packet(8'h80, REG_CONTROL, 8'h01, 8'h00);
+    wait (u_ring.accepted_bytes == taken);
+    repeat (late)
+      @(negedge ring_clk);
+    #(1.7ns);
+    ring_rst_n = 1'b0;
+    repeat (5)
+      @(posedge ring_clk);
+    #(3.3ns);
+    ring_rst_n = 1'b1;
+    u_ring.send_packet(8'h00, REG_ID, 8'h00, 8'h00);
+    u_ring.receive_packet(header, address, low, high);
+    if ({header, address, high, low} !== {8'h40, REG_ID, ID_VALUE})
+      error($sformatf("first read after the ring reset returned %h %h %h %h", header, address, low, high));
+    note($sformatf("ring reset acted at ring edge %0d after the LOAD write", late));
+  endtask
+
+  // Check that a load that met a ring reset completes with AVS2, and that
+  // the ring registers read their reset values after it
+  task automatic expect_kept_load(input int late);
+    string what;
+    what = $sformatf("ring reset at edge %0d after the LOAD write", late);
+    await_register(REG_CONTROL, 16'h0001, 16'h0000, 20, {"load completes after a ", what});
+    await_register(REG_ACTIVE, 16'h0003, 16'(FORMAT_AVS2), 20, {"format loaded after a ", what});
+    expect_register(REG_CONFIG, 16'hFFFF, 16'h0000, {"CONFIG after a ", what});
+    expect_register(REG_CONTROL, 16'hFFFF, 16'h0000, {"CONTROL after a ", what});
+    await_register(REG_STATUS, 16'h001F, 16'h0006, 20, {"STATUS after a ", what});
+    active_format = FORMAT_AVS2;
+    expect_idle_for(FORMAT_AVS2);
+  endtask
+
+  task automatic test_ring_reset_load();
+    int baseline;
+    restart_both();
+
+    // Lanes idle, H.264 active. Each configure() after the first is a load
+    // written after a ring reset.
+    for (int late = 1; late <= 5; late++) begin
+      note($sformatf("ring_reset_load: lanes idle, ring reset at edge %0d after the LOAD write", late));
+      configure(FORMAT_H264);
+      u_ring.write_register(REG_CONFIG, 16'(FORMAT_AVS2));
+      idle_expect = -1;
+      reset_behind_load(late);
+      expect_kept_load(late);
+    end
+
+    // Lanes busy with reset_b and held by bs_ready, so the load waits
+    // through the reset for the lanes
+    load_case("reset_b");
+    for (int late = 1; late <= 5; late++) begin
+      note($sformatf("ring_reset_load: lanes busy, ring reset at edge %0d after the LOAD write", late));
+      configure(case_format);
+      baseline = total_errors();
+      ready_hold = '1;
+      start_lanes();
+      step(300);
+      u_ring.write_register(REG_CONFIG, 16'(FORMAT_AVS2));
+      idle_expect = -1;
+      reset_behind_load(late);
+      expect_register(REG_CONTROL, 16'h0001, 16'h0001, "CONTROL after the ring reset, busy lanes holding the load");
+      expect_register(REG_STATUS, 16'h0001, 16'h0001, "STATUS after the ring reset, busy lanes holding the load");
+      expect_register(REG_ACTIVE, 16'h0003, 16'(case_format), "ACTIVE while the kept load waits");
+      @(negedge clk);
+      ready_hold = '0;
+      settle_lanes('1, 4000);
+      summarize(baseline);
+      expect_kept_load(late);
+    end
+
+    note("ring_reset_load: a load written after the last ring reset");
+    configure(FORMAT_HEVC);
+  endtask
+
+  // Configuration load in an open slice or tile
+
+  // Words of lane l up to the one that opens its slice (the first TERM 0)
+  // or its tile (the first SYM), 0 where the lane has none
+  function automatic int opening_words(input int l);
+    logic [39:0] word;
+    for (int k = 0; k < command_count[l]; k++) begin
+      word = command_mem[l][k][39:0];
+      if (case_format == FORMAT_AV1 ? is_sym(word) : (word[39:36] == 4'b1001 && !word[0]))
+        return k + 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic expect_load_waiting(input string what);
+    expect_register(REG_CONTROL, 16'h0001, 16'h0001, {"CONTROL ", what});
+    expect_register(REG_STATUS, 16'h0003, 16'h0003, {"STATUS ", what});
+    expect_register(REG_ACTIVE, 16'h0003, 16'(case_format), {"ACTIVE ", what});
+  endtask
+
+  // Stop each lane of a case after the word that opens its slice or tile,
+  // request a load of AVS2, then let the lanes end their slices one after
+  // the other. The load must wait for the last of them, and the words after
+  // it must start a fresh AVS2 slice.
+  task automatic load_in_open_slice(input string name);
+    int               baseline;
+    logic [LANES-1:0] open_lanes;
+    logic [15:0]      status;
+    restart_both();
+    load_case(name);
+    configure(case_format);
+    baseline = total_errors();
+    restart_lanes();
+    for (int l = 0; l < LANES; l++) begin
+      limit[l] = opening_words(l);
+      open_lanes[l] = limit[l] > 0;
+    end
+    if (open_lanes == '0)
+      abort($sformatf("case %s opens no slice or tile", name));
+    compare_on = '1;
+    drive_on = '1;
+    for (int l = 0; l < LANES; l++)
+      while (sent_count[l] < limit[l])
+        step(1);
+    step(100);
+
+    // Request the load with the lanes quiet
+    u_ring.read_register(REG_STATUS, status);
+    note($sformatf("open on lanes %b with nothing in flight, STATUS reads %h", open_lanes, status));
+    idle_expect = -1;
+    u_ring.write_register(REG_CONFIG, 16'(FORMAT_AVS2));
+    u_ring.write_register(REG_CONTROL, 16'h0001);
+    repeat (60)
+      @(posedge ring_clk);
+    expect_load_waiting("60 ring cycles after a load request in an open slice");
+
+    // End the slices one lane at a time, with gaps between the words
+    gap_percent = 30;
+    for (int l = 0; l < LANES; l++) begin
+      if (!open_lanes[l])
+        continue;
+      @(negedge clk);
+      limit[l] = command_count[l];
+      settle_lanes(LANES'(1) << l, 4000);
+      open_lanes[l] = 1'b0;
+      note($sformatf("lane %0d has sent the end of its slice", l));
+      if (open_lanes != '0)
+        expect_load_waiting($sformatf("while lanes %b are still open", open_lanes));
+    end
+    summarize(baseline);
+    await_register(REG_CONTROL, 16'h0001, 16'h0000, 20, "load after the last open slice ended");
+    await_register(REG_ACTIVE, 16'h0003, 16'(FORMAT_AVS2), 20, "format loaded after the last open slice ended");
+    await_register(REG_STATUS, 16'h0007, 16'h0006, 20, "STATUS after the load");
+    active_format = FORMAT_AVS2;
+    av1_active = 1'b0;
+    expect_idle_for(FORMAT_AVS2);
+
+    note("load_slice: fresh AVS2 slices after the load");
+    load_case("load_slice_next");
+    baseline = total_errors();
+    gap_percent = 0;
+    start_lanes();
+    settle_lanes('1, 4000);
+    summarize(baseline);
+  endtask
+
+  task automatic test_load_slice();
+    note("load_slice: H.264 slice opened by TERM 0 on lane 0");
+    load_in_open_slice("load_slice_term");
+    note("load_slice: H.264 slice opened on lane 1 by MPS bins that leave no bit");
+    load_in_open_slice("load_slice_mps");
+    note("load_slice: slices open on lanes 0 and 2, lane 0 ends first");
+    load_in_open_slice("load_slice_pair");
+    note("load_slice: AV1 tile opened by a SYM on lane 2");
+    load_in_open_slice("load_slice_tile");
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1438,8 +1699,25 @@ module bobbio_ec_tb;
         test_workload("workload_regular", 1'b0);
       "workload_av1":
         test_workload("workload_av1", 1'b1);
+      "cdf_counter":
+        test_cdf_counter();
+      "ring_reset_load":
+        test_ring_reset_load();
+      "load_slice":
+        test_load_slice();
       default:
         abort($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Tests that share a run with the tests of their area
+    case (test_name)
+      "av1":
+        test_cdf_counter();
+      "resets":
+        test_ring_reset_load();
+      "slices":
+        test_load_slice();
+      default: ;
     endcase
 
     finish_run();

@@ -657,24 +657,36 @@ Run                        Content
 +test=avs2                 case ``avs2``, then case ``avs2_flush`` (a TERM of 1 between words of
                            every class) at full rate, with gaps and long ``bs_ready`` stretches,
                            and with short ``bs_ready`` gaps
-+test=av1                  case ``av1``, including a CDF dump
++test=av1                  case ``av1``, including a CDF dump, then test ``cdf_counter``: case
+                           ``cdf_counter`` (counter lanes loaded with bits 15 to 6 set, adapted
+                           and dumped) at full rate and with gaps and ``bs_ready`` stretches
 +test=stress +seed=1       the four format cases in turn, reconfigured over the ring, with random
                            ``se_valid`` gaps and random ``bs_ready`` with long low stretches
 +test=resets               core reset alone and ring reset alone in mid-traffic, an access in the
                            first cycle after each, a ring reset during a pending load, both resets
                            together, and a core reset released just after a rising edge with a
-                           load request waiting
+                           load request waiting, then test ``ring_reset_load``: a ring reset that
+                           acts on each of the first five ring edges after the one that takes a
+                           LOAD write, with the lanes idle and busy
 +test=ring                 register map, packets for other nodes or already served, ``ring_out``
                            back-pressure
 +test=av1_power            power-down sequence, an AV1 word held while isolated, power-up with
                            isolation held for 16 cycles or more, AV1 coding after power returns
-+test=slices               40 short slices per lane, ``bs_bytes`` checked on every ``bs_last``
++test=slices               40 short slices per lane, ``bs_bytes`` checked on every ``bs_last``,
+                           then test ``load_slice``: loads requested while H.264 slices or an AV1
+                           tile are open (cases ``load_slice_term``, ``load_slice_mps``,
+                           ``load_slice_pair`` and ``load_slice_tile``), each followed by case
+                           ``load_slice_next`` in AVS2
 +test=wavefront            six-row HEVC wavefront with row r on lane r mod 3, so that lane 2 saves
                            into lane 0, and lane 0's ``bs_ready`` held low while its save is queued
 +test=workload_regular     one regular bin per word on three lanes, prints the regular-bin rate
 +test=workload_av1         AV1 symbols on three lanes, prints the symbol rate, gives the power
                            activity
 =========================  ==========================================================================
+
+The tests ``cdf_counter``, ``ring_reset_load`` and ``load_slice`` also run
+alone under their own names (for example ``+test=load_slice``). They share
+runs because sign-off allows at most twelve.
 
 An assertion in ec_lane checks the five-cycle latency of every accepted word
 in every run. At the ports, the testbench checks in every run that a BAC word

@@ -596,7 +596,7 @@ def case_power(lanes, seed):
 
 # CDF counter lanes with bits 15 to 6 set in the loaded words
 COUNTS = (0, 4, 15, 16, 31, 32, 30, 5)
-COUNTER_HIGH = (0x5B80, 0xFFC0, 0x0040, 0x8000, 0x2A40, 0x7FC0, 0x1240, 0xA5C0)
+COUNTER_HIGH = (0xFFC0, 0x5B80, 0x0040, 0x8000, 0x2A40, 0x7FC0, 0x1240, 0xA5C0)
 
 
 def counter_word(cdfs, address, cdf_class, first):

@@ -1461,6 +1461,8 @@ module bobbio_ec_tb;
     expect_idle_for(FORMAT_AV1);
     u_ring.check_register(REG_ACTIVE, 16'h0003, 16'(FORMAT_AV1), "ACTIVE after the core resets");
     note($sformatf("ACTIVE read across 16 core resets, 0 seen in %0d of them", seen_zero));
+  endtask
+
   // Read a register once and compare the bits under a mask. Unlike the
   // ring driver's checks, every mismatch is printed.
   task automatic expect_register(input logic [7:0] address, input logic [15:0] mask, input logic [15:0] expected,

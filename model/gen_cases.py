@@ -594,6 +594,40 @@ def case_power(lanes, seed):
     return result
 
 
+def latency_groups(lanes, seed):
+    """Groups of AV1 words on lane 0, each offered back to back after the lane
+    has gone idle: RAW of every length followed by SYM and by RAW, and SYM
+    after SYM, first as the opening words of a group and then in one long
+    group. Returns the commands of every lane and the indices at which lane 0
+    pauses."""
+    rng = random.Random(seed)
+    cdfs = CdfSet(rng)
+    words = [(64 + index, cdfs.make_word(64 + index, index)) for index in range(4)]
+    groups = [load_words(rng, words)]
+
+    # opening pairs
+    for count in range(1, 17):
+        groups.append([random_raw(rng, count), cdfs.random_sym()])
+    for count in range(1, 17):
+        groups.append([random_raw(rng, count), random_raw(rng, 1 if count == 4 else rng.randrange(1, 17))])
+    groups.append([cdfs.random_sym(), cdfs.random_sym()])
+
+    # one long group
+    chain = [cdfs.random_sym(), cdfs.random_sym(), cdfs.random_sym()]
+    for count in range(1, 17):
+        chain += [random_raw(rng, count), cdfs.random_sym(), random_raw(rng, count), random_raw(rng, rng.randrange(1, 17))]
+    groups.append(chain + [cdfs.random_sym()])
+    groups.append([term(1)])
+
+    commands = []
+    pauses = set()
+    for group in groups:
+        if commands:
+            pauses.add(len(commands))
+        commands += group
+    return [commands] + [[] for _ in range(lanes - 1)], [pauses] + [set() for _ in range(lanes - 1)]
+
+
 CASES = {
     "h264": (H264, lambda lanes: case_bac(H264, lanes, "h264")),
     "hevc": (HEVC, lambda lanes: case_bac(HEVC, lanes, "hevc")),
@@ -609,6 +643,12 @@ CASES = {
     "reset_b": (HEVC, lambda lanes: case_traffic(HEVC, lanes, "reset_b", 2)),
     "power_a": (AV1, lambda lanes: case_power(lanes, "power_a")),
     "power_b": (AV1, lambda lanes: case_power(lanes, "power_b")),
+    "latency_av1": (AV1, lambda lanes: latency_groups(lanes, "latency_av1")[0]),
+}
+
+# Commands before which the bench lets the lane go idle, marked by bit 40 of the line
+PAUSES = {
+    "latency_av1": lambda lanes: latency_groups(lanes, "latency_av1")[1],
 }
 
 
@@ -619,13 +659,14 @@ def write_lines(path, lines):
         handle.write("".join(line + "\n" for line in lines))
 
 
-def write_case(directory, fmt, lane_commands, lanes):
+def write_case(directory, fmt, lane_commands, lanes, pauses=None):
     os.makedirs(directory, exist_ok=True)
     write_lines(os.path.join(directory, "format.hex"), [f"{fmt:x}"])
     for lane in lanes:
         commands = lane_commands[lane.index]
+        marks = pauses[lane.index] if pauses else set()
         write_lines(os.path.join(directory, f"lane{lane.index}_in.hex"),
-                    [f"10{word:010x}" for word in commands] + ["0" * 12])
+                    [f"1{int(index in marks)}{word:010x}" for index, word in enumerate(commands)] + ["0" * 12])
         write_lines(os.path.join(directory, f"lane{lane.index}_out.hex"),
                     [f"1{int(last):x}0{count:x}{data:016x}" for data, count, last in lane.words] + ["0" * 20])
         longest = max(len(commands), len(lane.words)) + 1
@@ -652,7 +693,8 @@ def main():
         directory = os.path.join(arguments.out, name)
         if os.path.isdir(directory):
             shutil.rmtree(directory)
-        write_case(directory, fmt, lane_commands, lanes)
+        pauses = PAUSES[name](arguments.lanes) if name in PAUSES else None
+        write_case(directory, fmt, lane_commands, lanes, pauses)
         commands = sum(len(c) for c in lane_commands)
         words = sum(len(lane.words) for lane in lanes)
         print(f"{name:18s} format {fmt}  {commands:6d} commands  {words:6d} words  "

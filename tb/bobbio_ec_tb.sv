@@ -8,6 +8,7 @@ module bobbio_ec_tb;
   localparam int REPORT_LIMIT = 8;
   localparam int RATE_RUN = 5;
   localparam int RATE_READY = 16;
+  localparam int LATENCY_IDLE = 64;
   localparam logic [15:0] ID_VALUE = 16'hEC00 + 16'(LANES);
 
   // Run settings
@@ -409,6 +410,13 @@ module bobbio_ec_tb;
       end
     end
   end
+
+  // Acceptance edge of every command of lane 0
+  int taken_cycle [DEPTH];
+
+  always @(posedge clk)
+    if (se_valid[0] && se_ready[0])
+      taken_cycle[sent_count[0]] <= cycle;
 
   // pwr_av1_iso as sampled at the last two edges. It reaches the lanes
   // through a two-flop synchronizer, so a lane sees at edge t the level of
@@ -860,6 +868,9 @@ module bobbio_ec_tb;
     note("bs_ready released");
     wait_lanes(4000);
     summarize(baseline);
+
+    note("av1: latency_av1, the rate of SYM and RAW after an idle lane and back to back");
+    test_latency_av1();
   endtask
 
   // AVS2 slice ends between words of every class, at full rate and then
@@ -1407,6 +1418,83 @@ module bobbio_ec_tb;
     u_ring.check_register(REG_STATUS, 16'h0018, 16'h0000, "STATUS after clearing bit 3 again");
   endtask
 
+  function automatic string av1_word_name(input logic [39:0] word);
+    if (is_sym(word))
+      return "SYM";
+    if (word[39:36] == 4'b1000)
+      return (word[35:32] == 4'd0) ? "RAW of 1 bit" : $sformatf("RAW of %0d bits", int'(word[35:32]) + 1);
+    return $sformatf("command %h", word);
+  endfunction
+
+  // Offer each group of lane 0 word after word, once the lane has been idle
+  // long enough for its AV1 clock gate to close. Each SYM or RAW must let the
+  // next word of its group in within its own cycles: two for a SYM and two
+  // for each bit of a RAW.
+  task automatic test_latency_av1();
+    int          baseline;
+    int          next;
+    int          taken;
+    int          waited;
+    int          span;
+    int          apart;
+    int          pairs;
+    logic [39:0] first;
+    logic [39:0] second;
+    string       start;
+
+    load_case("latency_av1");
+    configure(case_format);
+    baseline = total_errors();
+    gap_percent = 0;
+    ready_mode = 0;
+    restart_lanes();
+    next = 0;
+    limit[0] = 0;
+    compare_on = '1;
+    drive_on = '1;
+    note("case latency_av1 running");
+
+    // release one group at a time
+    while (next < command_count[0]) begin
+      next++;
+      while (next < command_count[0] && !command_mem[0][next][40])
+        next++;
+      limit[0] = next;
+      waited = 0;
+      while (sent_count[0] < next) begin
+        taken = sent_count[0];
+        step(1);
+        waited = (sent_count[0] == taken) ? waited + 1 : 0;
+        if (waited > 400)
+          abort($sformatf("lane 0 took %0d of %0d commands and then none for 400 cycles", sent_count[0], next));
+      end
+      step(LATENCY_IDLE);
+    end
+    wait_lanes(4000);
+    summarize(baseline);
+
+    // check the edge at which each following word was taken
+    pairs = 0;
+    for (int k = 0; k + 1 < command_count[0]; k++) begin
+      first = command_mem[0][k][39:0];
+      second = command_mem[0][k + 1][39:0];
+      if (command_mem[0][k + 1][40] || !(is_sym(first) || first[39:36] == 4'b1000))
+        continue;
+      span = is_sym(first) ? 2 : 2 * (int'(first[35:32]) + 1);
+      apart = taken_cycle[k + 1] - taken_cycle[k];
+      start = command_mem[0][k][40] ? "after an idle lane" : "back to back";
+      note($sformatf("%s %s, then %s: taken %0d edges apart, %0d allowed", av1_word_name(first), start,
+                     av1_word_name(second), apart, span));
+      if (apart > span)
+        error($sformatf("command %0d (%s, %s) held lane 0 for %0d edges, where it takes %0d",
+                        k, av1_word_name(first), start, apart, span));
+      pairs++;
+    end
+    note($sformatf("%0d following words checked", pairs));
+    if (pairs == 0)
+      error("case latency_av1 gave no pair of words to check");
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1438,6 +1526,8 @@ module bobbio_ec_tb;
         test_workload("workload_regular", 1'b0);
       "workload_av1":
         test_workload("workload_av1", 1'b1);
+      "latency_av1":
+        test_latency_av1();
       default:
         abort($sformatf("unknown test %s", test_name));
     endcase

@@ -339,17 +339,61 @@ module ec_input (
 
   // Latency rule, AV1: the holding register must be empty after this edge and
   // the coder must take a command at the next edge or the one after. A coder
-  // that was given a SYM takes the next one two edges later; after any other
-  // command the lane waits until the coder shows ready again.
+  // that was given a SYM takes the next command two edges later, and one given
+  // a RAW two edges for each bit. After any other command the lane waits until
+  // the coder shows ready again.
 
   logic        held_empty_next;
   logic        dispatch_sym;
+  logic        dispatch_raw;
+  logic [3:0]  dispatch_last;
+  logic        dispatch_short;
+  logic [5:0]  dispatch_cycles;
+  logic [5:0]  coder_cycles;
   logic        coder_ready_soon;
   logic        ready_av1;
 
   assign held_empty_next = (~held_valid | held_dispatch) & ~(av1_in & ~direct_dispatch);
   assign dispatch_sym = held_valid ? (held_word[39:38] == 2'b01) : class_sym;
-  assign coder_ready_soon = dispatch ? dispatch_sym : av1_cmd_ready;
+  assign dispatch_raw = held_valid ? (held_word[39:36] == 4'b1000) : class_raw;
+  assign dispatch_last = held_valid ? held_word[35:32] : se_data[35:32];
+  assign dispatch_short = dispatch_sym | (dispatch_raw & (dispatch_last == 4'd0));
+
+  // Cycles from dispatch to the coder's next free edge, 0 where not predicted
+  always_comb begin
+    if (dispatch_sym) begin
+      dispatch_cycles = 6'd2;
+    end else if (dispatch_raw) begin
+      dispatch_cycles = {1'b0, dispatch_last, 1'b0} + 6'd2;
+    end else begin
+      dispatch_cycles = 6'd0;
+    end
+  end
+
+  // Count down to the coder's next free edge. Later RAW bits wait for packer
+  // room, so the count is dropped whenever the lane stops or is isolated, and
+  // the lane then waits for the coder's ready as after other commands.
+  always_ff @(posedge clk) begin
+    if (!rst_n | stop | av1_iso) begin
+      coder_cycles <= 6'd0;
+    end else if (dispatch) begin
+      coder_cycles <= dispatch_cycles;
+    end else if (coder_cycles != 6'd0) begin
+      coder_cycles <= coder_cycles - 6'd1;
+    end
+  end
+
+  // Predict the coder's ready two edges ahead
+  always_comb begin
+    if (dispatch) begin
+      coder_ready_soon = dispatch_short;
+    end else if (coder_cycles != 6'd0) begin
+      coder_ready_soon = coder_cycles <= 6'd3;
+    end else begin
+      coder_ready_soon = av1_cmd_ready;
+    end
+  end
+
   assign ready_av1 = ~stop & ~av1_iso & held_empty_next & coder_ready_soon;
 
   always_ff @(posedge clk) begin

@@ -628,6 +628,21 @@ def latency_groups(lanes, seed):
     return [commands] + [[] for _ in range(lanes - 1)], [pauses] + [set() for _ in range(lanes - 1)]
 
 
+def room_groups(lanes, seed, groups=24, words=12):
+    """Groups of 16-bit RAW words on lane 0, each offered after an idle lane,
+    during which the bench releases a held bs_ready at a later edge each time."""
+    rng = random.Random(seed)
+    commands = []
+    pauses = set()
+    for _ in range(groups):
+        if commands:
+            pauses.add(len(commands))
+        commands += [random_raw(rng, 16) for _ in range(words)]
+    commands.append(term(1))
+    pauses.add(len(commands) - 1)
+    return [commands] + [[] for _ in range(lanes - 1)], [pauses] + [set() for _ in range(lanes - 1)]
+
+
 CASES = {
     "h264": (H264, lambda lanes: case_bac(H264, lanes, "h264")),
     "hevc": (HEVC, lambda lanes: case_bac(HEVC, lanes, "hevc")),
@@ -644,11 +659,13 @@ CASES = {
     "power_a": (AV1, lambda lanes: case_power(lanes, "power_a")),
     "power_b": (AV1, lambda lanes: case_power(lanes, "power_b")),
     "latency_av1": (AV1, lambda lanes: latency_groups(lanes, "latency_av1")[0]),
+    "latency_av1_room": (AV1, lambda lanes: room_groups(lanes, "latency_av1_room")[0]),
 }
 
 # Commands before which the bench lets the lane go idle, marked by bit 40 of the line
 PAUSES = {
     "latency_av1": lambda lanes: latency_groups(lanes, "latency_av1")[1],
+    "latency_av1_room": lambda lanes: room_groups(lanes, "latency_av1_room")[1],
 }
 
 

@@ -9,6 +9,8 @@ module bobbio_ec_tb;
   localparam int RATE_RUN = 5;
   localparam int RATE_READY = 16;
   localparam int LATENCY_IDLE = 64;
+  localparam int ROOM_HOLD = 296;
+  localparam int ROOM_STEP = 1;
   localparam logic [15:0] ID_VALUE = 16'hEC00 + 16'(LANES);
 
   // Run settings
@@ -1433,6 +1435,7 @@ module bobbio_ec_tb;
   task automatic test_latency_av1();
     int          baseline;
     int          next;
+    int          hold;
     int          taken;
     int          waited;
     int          span;
@@ -1493,6 +1496,41 @@ module bobbio_ec_tb;
     note($sformatf("%0d following words checked", pairs));
     if (pairs == 0)
       error("case latency_av1 gave no pair of words to check");
+
+    // Hold bs_ready low from the start of each group of 16-bit RAW words and
+    // release it one edge later each time. The packer's room falls about 305
+    // edges into a group, so some releases let it return within a few edges,
+    // in the middle of a RAW whose later bits then wait.
+    load_case("latency_av1_room");
+    baseline = total_errors();
+    restart_lanes();
+    next = 0;
+    hold = ROOM_HOLD;
+    limit[0] = 0;
+    compare_on = '1;
+    drive_on = '1;
+    note($sformatf("case latency_av1_room running, bs_ready held low for %0d edges and more", hold));
+    while (next < command_count[0]) begin
+      next++;
+      while (next < command_count[0] && !command_mem[0][next][40])
+        next++;
+      ready_hold[0] = 1'b1;
+      limit[0] = next;
+      step(hold);
+      ready_hold[0] = 1'b0;
+      waited = 0;
+      while (sent_count[0] < next) begin
+        taken = sent_count[0];
+        step(1);
+        waited = (sent_count[0] == taken) ? waited + 1 : 0;
+        if (waited > 400)
+          abort($sformatf("lane 0 took %0d of %0d commands and then none for 400 cycles", sent_count[0], next));
+      end
+      step(LATENCY_IDLE);
+      hold += ROOM_STEP;
+    end
+    wait_lanes(4000);
+    summarize(baseline);
   endtask
 
   // Run selection

@@ -714,6 +714,53 @@ def case_load_slice_next(lanes, seed):
         words += [random_raw(rng), term(0), one_bin(rng.randrange(80), 1), term(1)]
         result.append(load_contexts(rng, words, AVS2) + words)
     return result
+def latency_groups(lanes, seed):
+    """Groups of AV1 words on lane 0, each offered back to back after the lane
+    has gone idle: RAW of every length followed by SYM and by RAW, and SYM
+    after SYM, first as the opening words of a group and then in one long
+    group. Returns the commands of every lane and the indices at which lane 0
+    pauses."""
+    rng = random.Random(seed)
+    cdfs = CdfSet(rng)
+    words = [(64 + index, cdfs.make_word(64 + index, index)) for index in range(4)]
+    groups = [load_words(rng, words)]
+
+    # opening pairs
+    for count in range(1, 17):
+        groups.append([random_raw(rng, count), cdfs.random_sym()])
+    for count in range(1, 17):
+        groups.append([random_raw(rng, count), random_raw(rng, 1 if count == 4 else rng.randrange(1, 17))])
+    groups.append([cdfs.random_sym(), cdfs.random_sym()])
+
+    # one long group
+    chain = [cdfs.random_sym(), cdfs.random_sym(), cdfs.random_sym()]
+    for count in range(1, 17):
+        chain += [random_raw(rng, count), cdfs.random_sym(), random_raw(rng, count), random_raw(rng, rng.randrange(1, 17))]
+    groups.append(chain + [cdfs.random_sym()])
+    groups.append([term(1)])
+
+    commands = []
+    pauses = set()
+    for group in groups:
+        if commands:
+            pauses.add(len(commands))
+        commands += group
+    return [commands] + [[] for _ in range(lanes - 1)], [pauses] + [set() for _ in range(lanes - 1)]
+
+
+def room_groups(lanes, seed, groups=24, words=12):
+    """Groups of 16-bit RAW words on lane 0, each offered after an idle lane,
+    during which the bench releases a held bs_ready at a later edge each time."""
+    rng = random.Random(seed)
+    commands = []
+    pauses = set()
+    for _ in range(groups):
+        if commands:
+            pauses.add(len(commands))
+        commands += [random_raw(rng, 16) for _ in range(words)]
+    commands.append(term(1))
+    pauses.add(len(commands) - 1)
+    return [commands] + [[] for _ in range(lanes - 1)], [pauses] + [set() for _ in range(lanes - 1)]
 
 
 CASES = {
@@ -737,6 +784,14 @@ CASES = {
     "load_slice_pair": (H264, lambda lanes: case_load_slice(lanes, "load_slice_pair", {0: "term", 2: "mps"})),
     "load_slice_tile": (AV1, lambda lanes: case_load_slice_tile(lanes, "load_slice_tile")),
     "load_slice_next": (AVS2, lambda lanes: case_load_slice_next(lanes, "load_slice_next")),
+    "latency_av1": (AV1, lambda lanes: latency_groups(lanes, "latency_av1")[0]),
+    "latency_av1_room": (AV1, lambda lanes: room_groups(lanes, "latency_av1_room")[0]),
+}
+
+# Commands before which the bench lets the lane go idle, marked by bit 40 of the line
+PAUSES = {
+    "latency_av1": lambda lanes: latency_groups(lanes, "latency_av1")[1],
+    "latency_av1_room": lambda lanes: room_groups(lanes, "latency_av1_room")[1],
 }
 
 
@@ -747,13 +802,14 @@ def write_lines(path, lines):
         handle.write("".join(line + "\n" for line in lines))
 
 
-def write_case(directory, fmt, lane_commands, lanes):
+def write_case(directory, fmt, lane_commands, lanes, pauses=None):
     os.makedirs(directory, exist_ok=True)
     write_lines(os.path.join(directory, "format.hex"), [f"{fmt:x}"])
     for lane in lanes:
         commands = lane_commands[lane.index]
+        marks = pauses[lane.index] if pauses else set()
         write_lines(os.path.join(directory, f"lane{lane.index}_in.hex"),
-                    [f"10{word:010x}" for word in commands] + ["0" * 12])
+                    [f"1{int(index in marks)}{word:010x}" for index, word in enumerate(commands)] + ["0" * 12])
         write_lines(os.path.join(directory, f"lane{lane.index}_out.hex"),
                     [f"1{int(last):x}0{count:x}{data:016x}" for data, count, last in lane.words] + ["0" * 20])
         longest = max(len(commands), len(lane.words)) + 1
@@ -780,7 +836,8 @@ def main():
         directory = os.path.join(arguments.out, name)
         if os.path.isdir(directory):
             shutil.rmtree(directory)
-        write_case(directory, fmt, lane_commands, lanes)
+        pauses = PAUSES[name](arguments.lanes) if name in PAUSES else None
+        write_case(directory, fmt, lane_commands, lanes, pauses)
         commands = sum(len(c) for c in lane_commands)
         words = sum(len(lane.words) for lane in lanes)
         print(f"{name:18s} format {fmt}  {commands:6d} commands  {words:6d} words  "

@@ -329,10 +329,11 @@ eco1-handoff: eco1
 eco1-test: eco1-src
 	signoff run signoff/bobbio_ec_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_test -j 4
 
-# Function: lock, design, bench, coverage and mutants of release 1.1 and of ECO 1's changed copy
-# (the test command)
+# Function: the input stage's single-group decode against the model, then lock, design, bench,
+# coverage and mutants of release 1.1 and of ECO 1's changed copy (the test command)
 .PHONY: test cases model-test xcheck
 test:
+	bash tests/single_group/single_group.sh
 	signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j 4
 	$(MAKE) --no-print-directory eco1-test
 

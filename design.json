@@ -74,7 +74,8 @@
       "+test=slices",
       "+test=wavefront",
       "+test=workload_regular",
-      "+test=workload_av1"
+      "+test=workload_av1",
+      "+test=latency_bins"
     ]
   },
   "spec": "doc/interface.rst",

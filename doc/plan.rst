@@ -674,13 +674,20 @@ Run                        Content
 +test=workload_regular     one regular bin per word on three lanes, prints the regular-bin rate
 +test=workload_av1         AV1 symbols on three lanes, prints the symbol rate, gives the power
                            activity
++test=latency_bins         case ``latency_bins`` on lane 0 with ``bs_ready`` high: words after
+                           multi-group and Exp-Golomb words, each slice offered to an idle lane,
+                           then SE words of every kind back to back, every word taken no later
+                           than the rate in the interface specification allows
 =========================  ==========================================================================
 
 An assertion in ec_lane checks the five-cycle latency of every accepted word
 in every run. At the ports, the testbench checks in every run that a BAC word
 is not taken while the words before it would hold its first range update past
 five cycles, that no word is taken on the edge after an AVS2 TERM of 1, and
-that no word is taken on the first four edges after ``rst_n`` rises. The project's own scripts cover what sign-off does not measure:
+that no word is taken on the first four edges after ``rst_n`` rises.
+``tests/single_group/single_group.sh`` compares the input stage's one-group
+flag with the model on every SE word up to value 1,023 and on the higher bits
+alone, within the ranges that each kind allows. The project's own scripts cover what sign-off does not measure:
 the SLVT share, idle power in each format, the four-state clamp and
 power-return simulation, the four-state reset simulation, a scan shift through
 every chain, and the placed design's utilization, pin sides, keep-outs, macro

@@ -400,6 +400,57 @@ def case_wavefront(fmt, lanes, seed):
     return result
 
 
+def short_se(rng, ctx_span):
+    """An SE word of any kind and bypass flag, mostly of one to three groups."""
+    kind = rng.choice((FL, TU, TR, EGK, UEGK, REM, TAB))
+    bypass = rng.randrange(2)
+    ctx = rng.randrange(ctx_span)
+    inc = rng.randrange(4)
+    if kind == FL:
+        length = rng.choice((1, 1, 2, 3, 4, 5, 8, 16))
+        return se(FL, rng.getrandbits(length), length - 1, ctx, inc, bypass)
+    if kind == TU:
+        c_max = rng.choice((1, 2, 3, 4, 5, 8, 63))
+        return se(TU, rng.randrange(min(c_max, 9) + 1), c_max, ctx, inc, bypass)
+    if kind == TR:
+        k = rng.randrange(5)
+        value = rng.randrange(4 << k) if rng.random() < 0.7 else rng.randrange(4 << k, 0x10000)
+        return se(TR, value, k, ctx, inc, bypass)
+    if kind == EGK:
+        k = rng.choice((0, 0, 1, 1, 2, 3, 4, rng.randrange(16)))
+        return se(EGK, rng.randrange(min(rng.choice((1, 2 << k, 8 << k)), 0x10000)), k, ctx, inc, bypass)
+    if kind == UEGK:
+        cutoff = rng.choice((1, 1, 2, 3, rng.randrange(1, 16)))
+        k = rng.randrange(4)
+        return se(UEGK, rng.randrange(cutoff + rng.choice((1, 4, 16))), (k << 4) | cutoff, ctx, inc, bypass)
+    if kind == REM:
+        k = rng.randrange(5)
+        return se(REM, rng.randrange(rng.choice((4 << k, 8 << k, 16 << k))), k, ctx, inc, bypass)
+    table = rng.randrange(4)
+    return se(TAB, rng.randrange(len(TABLES[table])), table, ctx, inc, bypass)
+
+
+def case_latency(fmt, lanes, seed, words=1200):
+    """Lane 0 only: short slices that open with a word with an Exp-Golomb part,
+    then one slice of back-to-back SE words of every kind."""
+    rng = random.Random(seed)
+    follow = one_bin(5, 1)
+    slices = [
+        # two regular bins, six bypass bins, and two bypass bins in one group
+        [se(EGK, 0, 1, 0, 3, 0), follow],
+        [se(REM, 4, 0, 0, 0, 0), follow],
+        [se(UEGK, 1, 1, 0, 0, 1), follow],
+
+        # one group, then three one-bin words
+        [se(EGK, 0, 0, 0, 3, 0), follow, follow, follow],
+        [se(UEGK, 3, 1, 8, 0, 0), follow, follow, follow],
+        [se(EGK, 5, 1, 0, 0, 1), follow, follow, follow],
+    ]
+    slices.append([short_se(rng, 64) for _ in range(words)])
+    commands = [word for body in slices for word in body + [term(1)]]
+    return [load_contexts(rng, commands, fmt) + commands] + [[] for _ in range(lanes - 1)]
+
+
 def case_workload_regular(fmt, lanes, seed):
     result = []
     for lane in range(lanes):
@@ -603,6 +654,7 @@ CASES = {
     "slices": (HEVC, lambda lanes: case_slices(HEVC, lanes, "slices")),
     "wavefront": (HEVC, lambda lanes: case_wavefront(HEVC, lanes, "wavefront")),
     "workload_regular": (HEVC, lambda lanes: case_workload_regular(HEVC, lanes, "workload_regular")),
+    "latency_bins": (H264, lambda lanes: case_latency(H264, lanes, "latency_bins")),
     "av1_burst": (AV1, lambda lanes: case_av1_burst(lanes, "av1_burst")),
     "workload_av1": (AV1, lambda lanes: case_av1_workload(lanes, "workload_av1")),
     "reset_a": (HEVC, lambda lanes: case_traffic(HEVC, lanes, "reset_a", 6)),

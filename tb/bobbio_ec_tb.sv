@@ -118,6 +118,7 @@ module bobbio_ec_tb;
   logic             checking = 1'b0;
   logic             iso_hold_check = 1'b0;
   logic             rate_check = 1'b0;
+  logic             figure_check = 1'b0;
   logic             av1_active = 1'b0;
   int               active_format = FORMAT_H264;
   int               idle_expect = -1;
@@ -305,6 +306,45 @@ module bobbio_ec_tb;
         end
         if (avs2 && word[39:36] == 4'b1001 && word[0])
           flush_cycle <= cycle;
+      end
+    end
+
+    // Check acceptance against the stated rate. A word offered from the edge
+    // after the one that took its predecessor is taken within one edge for
+    // each group of the predecessor, and one more edge after an EGK word or a
+    // UEGK or REM word with a suffix. A word offered later is taken at once.
+    int          figure_edge = -1;
+    int          figure_taken = 0;
+    int          offered_edge = -1;
+    logic [39:0] figure_word = '0;
+
+    always @(posedge clk) begin
+      int    offered;
+      int    groups;
+      int    latest;
+      string previous;
+      offered = (offered_edge < 0 && se_valid[g]) ? cycle : offered_edge;
+      if (!rst_n || !figure_check) begin
+        figure_edge <= -1;
+        offered_edge <= -1;
+      end else if (se_valid[g] && se_ready[g]) begin
+        latest = (offered > figure_edge) ? offered : figure_edge;
+        if (checking && figure_edge >= 0 && cycle > latest) begin
+          previous = $sformatf("%h, %0d group", figure_word, word_groups(figure_word));
+          if (word_groups(figure_word) != 1)
+            previous = {previous, "s"};
+          if (golomb_type(figure_word))
+            previous = {previous, " with an Exp-Golomb part"};
+          report($sformatf("command %0d %h taken %0d edges after the word before it (%s), stated at most %0d",
+                           sent, word, cycle - figure_taken, previous, latest - figure_taken));
+        end
+        groups = word_groups(word);
+        figure_edge <= (groups > 0) ? cycle + groups + int'(golomb_type(word)) : -1;
+        figure_taken <= cycle;
+        figure_word <= word;
+        offered_edge <= -1;
+      end else begin
+        offered_edge <= offered;
       end
     end
 
@@ -937,6 +977,69 @@ module bobbio_ec_tb;
       $display("FIGURE regular_gbin_per_s %0.3f", per_cycle / period_ns);
   endtask
 
+  // Words after multi-group and Exp-Golomb words on lane 0, with bs_ready
+  // high. Each slice of the case is offered to an idle lane, and the last one
+  // holds SE words of every kind back to back.
+  task automatic test_latency_bins();
+    int          baseline;
+    int          slices;
+    int          waited;
+    int          first;
+    int          taken;
+    int          start;
+    string       edges;
+    logic [39:0] word;
+    load_case("latency_bins");
+    configure(case_format);
+    baseline = total_errors();
+    gap_percent = 0;
+    ready_mode = 0;
+    restart_lanes();
+    compare_on = '1;
+    figure_check = 1'b1;
+
+    // Offer the context loads, then one slice at a time once the one before has left
+    slices = 0;
+    limit[0] = leading_loads(0);
+    while (limit[0] <= command_count[0]) begin
+      first = sent_count[0];
+      taken = sent_count[0];
+      edges = "";
+      drive_on = '1;
+      waited = 0;
+      while (sent_count[0] < limit[0] || last_count[0] < slices) begin
+        step(1);
+        waited++;
+        if (waited > 8000)
+          abort($sformatf("latency_bins: lane 0 stopped at command %0d with %0d slice ends", sent_count[0], last_count[0]));
+
+        // Note the edge of each word of a short slice, counted from its first word
+        if (sent_count[0] != taken) begin
+          if (taken == first)
+            start = cycle;
+          taken = sent_count[0];
+          edges = {edges, $sformatf(" A+%0d", cycle - start)};
+        end
+      end
+      if (limit[0] - first <= 8)
+        note($sformatf("latency_bins: commands %0d to %0d taken at%s", first, limit[0] - 1, edges));
+      else
+        note($sformatf("latency_bins: commands %0d to %0d taken", first, limit[0] - 1));
+      if (limit[0] == command_count[0])
+        break;
+      step(16);
+      do begin
+        word = command_mem[0][limit[0]][39:0];
+        limit[0]++;
+      end while (limit[0] < command_count[0] && !(word[39:36] == 4'b1001 && word[0]));
+      slices++;
+    end
+    wait_lanes(4000);
+    figure_check = 1'b0;
+    note($sformatf("latency_bins: %0d slices on lane 0", slices));
+    summarize(baseline);
+  endtask
+
   task automatic test_ring();
     logic [31:0] packets [$];
     logic [31:0] expected [$];
@@ -1438,6 +1541,8 @@ module bobbio_ec_tb;
         test_workload("workload_regular", 1'b0);
       "workload_av1":
         test_workload("workload_av1", 1'b1);
+      "latency_bins":
+        test_latency_bins();
       default:
         abort($sformatf("unknown test %s", test_name));
     endcase

@@ -218,7 +218,7 @@ with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants`, then the same for ECO 1's changed copy (`make eco1-test`) |
+| `make test` | the test command: the input stage's single-group decode against the model (`tests/single_group/single_group.sh`), `signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants`, then the same for ECO 1's changed copy (`make eco1-test`) |
 | `make eco1-src` | applies `eco/eco1.patch` to a copy of the sources in `build/eco1/src` and writes the bench's expected counts from the changed model |
 | `make eco1` | ECO 1 on release 1.1's final database, into `build/eco1/flow` |
 | `make cases` | regenerates `tests/cases/` from the reference model |

@@ -431,7 +431,41 @@ module ec_binarizer (
     end
   end
 
-  assign decode_groups = decode_held ? decode_count : 3'd0;
+  // Exp-Golomb count in the decode register, from one sum on the string
+  // length (2 lead + offset + 1) instead of the chain that loads the word
+  // register. The count is the length when every bin is regular, and
+  // (length + 3) / 4 when every bin is bypass. A UEGK word with p regular
+  // prefix bins gives (length + 3p - 1) / 4, which counts each prefix bin as
+  // a group and lets the first four suffix bins share the last one.
+  logic [6:0]  golomb_extra;
+  logic [6:0]  golomb_sum;
+  logic [2:0]  golomb_groups;
+
+  always_comb begin
+    case (decode_prefix_regular)
+      4'd0:    golomb_extra = decode_all_regular ? 7'd1 : 7'd4;
+      4'd1:    golomb_extra = 7'd3;
+      4'd2:    golomb_extra = 7'd6;
+      4'd3:    golomb_extra = 7'd9;
+      default: golomb_extra = 7'd12;
+    endcase
+  end
+
+  assign golomb_sum = lead_wide + lead_wide + decode_offset + golomb_extra;
+
+  always_comb begin
+    if (decode_all_regular) begin
+      golomb_groups = (golomb_sum > 7'd5) ? 3'd5 : golomb_sum[2:0];
+    end else if ((decode_prefix_regular > 4'd4) | (golomb_sum[6:2] > 5'd5)) begin
+      golomb_groups = 3'd5;
+    end else begin
+      golomb_groups = golomb_sum[4:2];
+    end
+  end
+
+  // Give the latency rule the exact count from the decode register on, so
+  // that an Exp-Golomb word delays the word after it by one cycle at most
+  assign decode_groups = ~decode_held ? 3'd0 : (decode_golomb ? golomb_groups : decode_count);
 
   // Exact group count of the word entering the word register
   logic [6:0]  load_bypass;
@@ -450,6 +484,10 @@ module ec_binarizer (
       load_groups = (load_total == 7'd0) ? 7'd1 : ((load_total + 7'd3) >> 2);
     end
   end
+
+  a_golomb_groups: assert property (@(posedge clk) disable iff (!rst_n)
+    !decode_held || !decode_golomb || (golomb_groups == ((load_groups > 7'd5) ? 3'd5 : load_groups[2:0])))
+    else $error("Exp-Golomb count %0d in the decode register against %0d groups of the word", golomb_groups, load_groups);
 
   // ---------------------------------------------------------------- word register
 

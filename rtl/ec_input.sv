@@ -164,11 +164,35 @@ module ec_input (
     end
   end
 
-  // UEGK: one regular prefix bin followed by at most four suffix bins. The
-  // bypass form is only recognised below uCoff.
+  // UEGK: one regular prefix bin and at most four suffix bins, or at most
+  // four bins in all in the bypass form. There a suffix fits only for uCoff 1
+  // to 3, and each uCoff and k sets its own bound on the value. uCoff 0 is out
+  // of range and never counts as one group.
   always_comb begin
     if (bypass) begin
-      single_uegk = zero_above[2] & ((param[3:2] != 2'd0) | (value[1:0] < param[1:0]));
+      case (param[3:0])
+        4'd1: begin
+          case (param[5:4])
+            2'd0:    single_uegk = zero_above[2];
+            2'd1:    single_uegk = zero_above[2] & (value[1:0] != 2'b11);
+            2'd2:    single_uegk = zero_above[3] & ~(value[2] & (value[1:0] != 2'd0));
+            default: single_uegk = zero_above[0];
+          endcase
+        end
+        4'd2: begin
+          case (param[5:4])
+            2'd0:    single_uegk = zero_above[2] & (value[1:0] != 2'b11);
+            2'd1:    single_uegk = zero_above[2];
+            default: single_uegk = zero_above[1];
+          endcase
+        end
+        4'd3: begin
+          single_uegk = zero_above[2] & ((param[5:4] == 2'd0) | (value[1:0] != 2'b11));
+        end
+        default: begin
+          single_uegk = zero_above[2] & (param[3:2] != 2'd0);
+        end
+      endcase
     end else if (zero_above[0]) begin
       single_uegk = 1'b1;
     end else if (param[3:0] == 4'd1) begin

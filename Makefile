@@ -262,10 +262,11 @@ ci-place:
 	$(MAKE) --no-print-directory check-floorplan WORK=$(WORK)
 	$(MAKE) --no-print-directory signoff-early WORK=$(WORK)
 
-# Function: lock, design, bench, coverage and mutants, and the bench's ACTIVE test with a late
-# synchronizer (the test command)
+# Function: the input stage's single-group decode against the model, then lock, design, bench,
+# coverage and mutants, and the bench's ACTIVE test with a late synchronizer (the test command)
 .PHONY: test cases model-test xcheck active-late
 test:
+	bash tests/single_group/single_group.sh
 	signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j 4
 	$(MAKE) --no-print-directory active-late
 

@@ -551,15 +551,21 @@ Run                        Content
                            and with short ``bs_ready`` gaps
 +test=av1                  case ``av1``, including a CDF dump, then test ``cdf_counter``: case
                            ``cdf_counter`` (counter lanes loaded with bits 15 to 6 set, adapted
-                           and dumped) at full rate and with gaps and ``bs_ready`` stretches
+                           and dumped) at full rate and with gaps and ``bs_ready`` stretches,
+                           then test ``latency_av1``: the acceptance edge after SYM and after
+                           RAW of 1 to 16 bits, from an idle lane and back to back
 +test=stress +seed=1       the four format cases in turn, reconfigured over the ring, with random
-                           ``se_valid`` gaps and random ``bs_ready`` with long low stretches
+                           ``se_valid`` gaps and random ``bs_ready`` with long low stretches,
+                           then test ``latency_bins``: case ``latency_bins`` on lane 0 with
+                           ``bs_ready`` high, words after multi-group and Exp-Golomb words, then
+                           SE words of every kind back to back, each taken no later than the
+                           stated rate allows
 +test=resets               core reset alone and ring reset alone in mid-traffic, an access in the
                            first cycle after each, a ring reset during a pending load, both resets
                            together, and a core reset released just after a rising edge with a
                            load request waiting, then test ``ring_reset_load``: a ring reset that
                            acts on each of the first five ring edges after the one that takes a
-                           LOAD write, with the lanes idle and busy
+                           LOAD write, with the lanes idle and busy, and test ``active_reset``
 +test=ring                 register map, packets for other nodes or already served, ``ring_out``
                            back-pressure
 +test=av1_power            power-down sequence, an AV1 word held while isolated, power-up with
@@ -576,15 +582,22 @@ Run                        Content
                            activity
 =========================  ==========================================================================
 
-The tests ``cdf_counter``, ``ring_reset_load`` and ``load_slice`` also run
-alone under their own names (for example ``+test=load_slice``). They share
-runs because sign-off allows at most twelve.
+The tests ``cdf_counter``, ``latency_av1``, ``latency_bins``,
+``ring_reset_load``, ``active_reset`` and ``load_slice`` also run alone under
+their own names (for example ``+test=load_slice``). They share runs because
+sign-off allows at most twelve. Test ``active_reset`` reads ACTIVE back to
+back across 16 core resets at different phases of ``ring_clk``, and
+``tests/crossing/active_late.sh`` runs it again with the first stage of the
+load acknowledge's synchronizer held one edge late at every change.
 
 An assertion in ec_lane checks the five-cycle latency of every accepted word
 in every run. At the ports, the testbench checks in every run that a BAC word
 is not taken while the words before it would hold its first range update past
 five cycles, that no word is taken on the edge after an AVS2 TERM of 1, and
-that no word is taken on the first four edges after ``rst_n`` rises. The project's own scripts cover what sign-off does not measure:
+that no word is taken on the first four edges after ``rst_n`` rises.
+``tests/single_group/single_group.sh`` compares the input stage's one-group
+flag with the model on every SE word up to value 1,023 and on the higher bits
+alone, within the ranges that each kind allows. The project's own scripts cover what sign-off does not measure:
 the SLVT share, idle power in each format, the four-state clamp and
 power-return simulation, the four-state reset simulation, a scan shift through
 every chain, and the placed design's utilization, pin sides, keep-outs, macro

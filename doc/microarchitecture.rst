@@ -78,9 +78,13 @@ For the BAC the first group must be registered by E0+3, and for AV1 the coder
 must take the command by E0+1. ``ec_lane`` holds an assertion on both.
 ``se_ready`` comes from a flop that steps the three-register path over
 the next two edges with the group counts it already knows, so a word is
-accepted only if it will meet E0+3. A Golomb-type word (EGK, or UEGK and REM
-with a suffix) has a known group count only in the word register, so a word
-that follows it may wait one cycle.
+accepted only if it will meet E0+3. The input register knows which words are
+one group, from zero-range tests on ``se_data``. A Golomb-type word (EGK, or
+UEGK and REM with a suffix) of more groups has a known count only once its
+prefix length is in the decode register, which gives the latency rule that
+count from one sum, so a word that follows it may wait one cycle. An
+assertion (``a_golomb_groups``) checks that count against the word
+register's.
 
 Back-pressure from ``pk_room`` stops the binarizer between groups, before any
 memory read. At most four groups enter after ``pk_room`` falls, and at most
@@ -208,7 +212,12 @@ address register in later ones.
 
 The coder reads on even slots and writes back on odd slots; the first command
 after an idle cycle sets the slot phase, so an idle coder takes a command at
-once. Symbols follow each other every two cycles. The coder is on the lane's
+once. Symbols follow each other every two cycles. The input stage counts down
+the coder's cycles from each SYM or RAW dispatch (two a SYM, two a RAW bit)
+and raises ``se_ready`` when the coder will be free within two edges. The
+count is dropped while the lane stops or is isolated, since later RAW bits
+wait for packer room, and the lane then waits for the coder's
+``av1_cmd_ready`` as after every other command. The coder is on the lane's
 gated ``clk_av1``. When that gate is closed, the enable flop loads on the
 acceptance edge E0, the gate passes E1, and the word is dispatched from the
 input stage at E1, so its range update is at E5. No word is accepted on the
@@ -238,12 +247,20 @@ Configuration
 ``ec_ring`` gives the lanes ``cfg_format[1:0]`` and ``cfg_valid`` on ``clk``.
 ``cfg_valid`` is low from a core reset until the first load after it. Lanes
 hold ``se_ready`` low while ``cfg_valid`` is low. The core acknowledges a load
-only while every lane reports ``idle``.
+only while every lane reports ``idle`` and none reports ``slice_open``. A lane
+sets ``slice_open`` when it takes a word that codes (SE, RAW, TERM of 0, or SYM
+in AV1) and clears it when it takes the TERM that ends the slice or tile.
+
+The ring keeps ACTIVE in its own register rather than synchronizing
+``cfg_format``, whose two bits change together at a core reset. The register
+takes the staged format on the ring edge at which the synchronized acknowledge
+clears the request, and is cleared while the core reset's ring-side copy
+(``core_rst_ring_n``) is low.
 
 A lane's ``idle`` leaves out the word on the port, because ``se_valid``
 arrives 445 ps into the cycle and could not reach the ring's load registers
 across the die in time. The ring gives the lanes ``load_wait`` (request seen,
-not yet acknowledged, every lane idle), which holds ``se_ready`` low at the
+not yet acknowledged, every lane idle, no slice open), which holds ``se_ready`` low at the
 next edge, and takes the load only when ``load_wait`` has also been high in
 the cycle before. The first load after a core reset needs no such cycle, since
 ``se_ready`` is low while ``cfg_valid`` is low.

@@ -102,9 +102,9 @@ earliest, and ``se_ready`` rises on the fourth at the earliest. The load is
 requested from the ring side, within three ``ring_clk`` cycles of the first
 ``clk`` edge at which ``rst_n`` is low. It ends on the third ``clk`` edge
 after the request rises, or on the third after ``rst_n`` rises if that is
-later, and ``se_ready`` rises on the next edge. After a core reset of four
-``clk`` cycles at 900 MHz and 100 MHz, the first word can therefore be taken
-up to 29 edges after ``rst_n`` rises.
+later, and ``se_ready`` rises within four edges of it. After a core reset of
+four to ten ``clk`` cycles at 900 MHz and 100 MHz, the first word can
+therefore be taken up to 32 edges after ``rst_n`` rises.
 
 The context and CDF memories are not cleared by any reset. Their contents are
 undefined after power-on and after the AV1 domain has been powered down, and

@@ -1534,8 +1534,11 @@ module bobbio_ec_tb;
     int          reads;
     int          stage;
     int          seen_zero;
+    int          edges;
+    int          latest;
     bit          reading;
     seen_zero = 0;
+    latest = 0;
     configure(FORMAT_AV1);
     for (int pass = 0; pass < 16; pass++) begin
       reads = 0;
@@ -1559,10 +1562,23 @@ module bobbio_ec_tb;
             @(posedge ring_clk);
           #(1ns * (pass * 0.61));
           assert_core_reset();
-          repeat (6)
+          repeat (5)
             @(posedge clk);
           #(0.3ns);
           rst_n = 1'b1;
+
+          // Count the edges until a word can be taken, at most 32 after a
+          // reset of four to ten cycles
+          edges = 0;
+          while (se_ready[0] !== 1'b1 && edges < 200) begin
+            @(posedge clk);
+            edges++;
+            @(negedge clk);
+          end
+          if (edges + 1 > 32)
+            error($sformatf("pass %0d: first word can be taken only %0d edges after rst_n rises", pass, edges + 1));
+          if (edges + 1 > latest)
+            latest = edges + 1;
           repeat (40)
             @(posedge ring_clk);
           reading = 1'b0;
@@ -1576,7 +1592,8 @@ module bobbio_ec_tb;
     end
     expect_idle_for(FORMAT_AV1);
     u_ring.check_register(REG_ACTIVE, 16'h0003, 16'(FORMAT_AV1), "ACTIVE after the core resets");
-    note($sformatf("ACTIVE read across 16 core resets, 0 seen in %0d of them", seen_zero));
+    note($sformatf("ACTIVE read across 16 core resets, 0 seen in %0d of them; first word at most %0d edges after rst_n rises",
+                   seen_zero, latest));
   endtask
 
   // Read a register once and compare the bits under a mask. Unlike the

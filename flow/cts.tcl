@@ -178,6 +178,36 @@ set clock_nets [list [[$block findBTerm clk] getNet]]
 foreach gate $gates {
   lappend clock_nets [[$gate findITerm GCLK] getNet]
 }
+# Boxes of the fixed cells (taps, end caps), which no tap may overlap
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Step a tap along its row, one site at a time either way, off any fixed cell. In run 28 a
+# south tap at its sinks' centre landed on a tap cell, and the placement check stopped the stage.
+proc clear_of_fixed {x y width height site_width boxes} {
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+      set clear 1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$candidate < $x1 && $candidate + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "clock tree: no place clear of fixed cells near ($x, $y)"
+}
+
 set taps 0
 set stacked [dict create]
 foreach net $clock_nets {
@@ -232,6 +262,7 @@ foreach net $clock_nets {
     set core_x0 [[$block getCoreArea] xMin]
     set x [expr {$core_x0 + (($x - $core_x0) / $site_width) * $site_width}]
     set y [expr {$y + $level * $row_height}]
+    set x [clear_of_fixed $x $y [$tap_master getWidth] [$tap_master getHeight] $site_width $fixed_boxes]
     foreach row [$block getRows] {
       set box [$row getBBox]
       if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
@@ -240,6 +271,8 @@ foreach net $clock_nets {
     }
     $tap setLocation $x $y
     $tap setPlacementStatus FIRM
+    set box [$tap getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {[string match fence_* $region] || [string match band_* $region]} {
       $group addInst $tap
     }

@@ -424,29 +424,27 @@ first clock edge, so that a model that starts its state known is caught. The
 default work folder is ``build/reset_xcheck``, and ``make signoff`` runs the
 netlist mode on the final netlist.
 
-The netlist below is the synthesis of the committed RTL, with 8,785
-flip-flops. Each run takes both values of ``pwr_av1_iso``:
+Each run takes both values of ``pwr_av1_iso``:
 
-===================================  ======  ============================  =====
-Design                               Result  Checks with an unknown        Time
-                                             control output, in each run
-===================================  ======  ============================  =====
-RTL                                  pass    0 of 400                      1 s
-synthesized netlist (``1_2_yosys``)  fail    366 of 400                    20 s
-===================================  ======  ============================  =====
+=========================================  ======  ============================  =====
+Design                                     Result  Checks with an unknown        Time
+                                                   control output, in each run
+=========================================  ======  ============================  =====
+RTL                                        pass    0 of 400                      1 s
+release 1.1's synthesized netlist          fail    366 of 400                    20 s
+synthesized netlist with ``head_count``    pass    0 of 400                      23 s
+reset
+=========================================  ======  ============================  =====
 
-On the synthesized netlist ``se_ready`` and ``pwr_av1_idle`` turn unknown at
-111.2 ns, 31 ``clk`` cycles after the release, and ``bs_valid`` and
-``bs_last`` of lanes 1 and 2 follow. The source is ``run[4]`` of the packer in
-lanes 0 and 1. It is reset, and it takes an unknown value at the first clock
-edge after its reset ends (79.5 ns), although the lane is idle. Its
-next-state gates combine ``head_count[4]`` with its own inverse, and
-``head_count`` has no reset and is never loaded while the lane is idle, so
-Icarus gives x for a term that is 0 for either value. With ``head_count[4]``
-of every lane held at 0, and in a second simulation at 1, the test passes
-with either value of ``pwr_av1_iso``, which points to gate-level pessimism
-rather than a missing reset. The check stays as it is and is listed in
-``signoff/pending``.
+On release 1.1's synthesized netlist (8,785 flip-flops) ``se_ready`` and
+``pwr_av1_idle`` turned unknown 31 ``clk`` cycles after the release. The
+source was ``run[4]`` of the packer, which took an unknown value at the first
+edge after its reset although the lane was idle: its next-state gates
+combine ``head_count[4]`` with its own inverse, and ``head_count`` had no
+reset, so Icarus gives x for a term that is 0 for either value. With
+``head_count[4]`` held at 0, and in a second simulation at 1, the test
+passed. The packer now resets ``head_count``. The run on the final netlist is
+in the run record of each release.
 
 The check fails on these bad inputs:
 
@@ -466,9 +464,7 @@ The cut reset is the synthesized netlist with input B of the AOI21 that
 drives the flip-flop's D pin, its reset term, tied to 0. The models are the
 kit's with ``initial q = 1'b0`` added to the flip-flop primitive.
 
-The test has not run on a final netlist yet. A copy of the synthesized
-netlist with SDFH scan flip-flops, a clock buffer, tap and fill cells and
-instance names holding ``/`` gave the same 366 of 400. The start check leaves
+The start check leaves
 out the six synchronizer flip-flops, which have an asynchronous set or reset
 and take their value as soon as the resets are asserted, and the latches of
 the clock gates, which are open while the clock is low. The memory models

@@ -301,3 +301,182 @@ held for the plan as it then stood.
        The hand-off read-back of run 5's slow Liberty model, which holds the
        path from ``se_valid`` to the coder, gives the west ports 480 ps of
        setup slack with a register beside each pin.
+
+Repairs of release 1.2
+----------------------
+
+The plan of release 1.2's repairs (ACTIVE kept on the ring side, a load that
+waits while a slice or tile is open, a LOAD on the edge before a ring reset,
+the AV1 count-down to the coder's next free edge, and the exact count of an
+Exp-Golomb word for the latency rule) was reviewed after the repairs were
+written and before the layout, from the requirements and the plan's documents
+alone. The findings were then checked against the RTL. Those that the RTL
+already meets are decided "holds" with the reason; the rest are stated in the
+specification. None needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Decision
+     - Fix
+     - Covered by
+   * - V1
+     - A core reset of four ``clk`` cycles between two ``ring_clk`` edges is
+       never seen on the ring side, so ACTIVE is not cleared and no reload
+       starts.
+     - high
+     - holds
+     - ``core_rst_ring_n`` comes from a synchronizer on ``ring_clk`` whose
+       stages are set and cleared by ``rst_n`` itself, so it is asserted at
+       once and seen on at least two ``ring_clk`` edges. The reload starts
+       from the synchronized level of ``cfg_valid``. The microarchitecture
+       now says so.
+     - +test=resets (test ``active_reset``: 16 resets of five ``clk`` cycles
+       at different phases, 0 read in 13 of them)
+   * - V2
+     - ACTIVE under a ring reset alone is not stated; a ring reset could clear
+       it, or hold it while a kept load ends.
+     - medium
+     - stated
+     - ACTIVE is not changed by a ring reset, and its update at the
+       acknowledge goes on through one (register table and reset table).
+     - +test=resets (``ring_reset_load`` reads ACTIVE after a ring reset that
+       keeps a load)
+   * - V3
+     - If the ring-side reset were released after the acknowledge of the
+       reload, ACTIVE would be cleared after it and read 0.
+     - low
+     - holds
+     - ``rst_n`` rises at least three ``clk`` edges before the reload's
+       acknowledge, and the ring-side copy is released two ``ring_clk`` edges
+       after ``rst_n``, before the acknowledge has crossed.
+     - ``tests/crossing/active_late.sh`` (acknowledge late)
+   * - V4
+     - An AV1 TERM with bit 0 at 0 matches "TERM of 0 opens", so the tile
+       never closes and no load is taken.
+     - high
+     - stated
+     - In AV1 every TERM closes the tile and none opens one; the RTL decodes
+       the opening words by format. The specification now lists them by
+       format.
+     - +test=slices (``load_slice``, AV1 tile)
+   * - V5
+     - A load meets the next slice: a word offered after the closing TERM is
+       taken while the TERM drains, and steady traffic can hold the load off.
+     - medium
+     - stated
+     - The order is free. The requests table tells the writer to offer no word
+       from the closing TERM until CONTROL bit 0 reads 0.
+     - not tested: the bench does not offer a word there
+   * - V6
+     - TERM of 1 also ends HEVC substreams and the flush before H.264 PCM
+       samples, so "a format changes only between slices" is false.
+     - medium
+     - stated
+     - The specification says that a format changes only after a TERM of 1 in
+       every lane.
+     - not tested
+   * - V7
+     - A CDF_DUMP sent after the tile's TERM, with a load waiting, is taken in
+       the new format and ignored.
+     - medium
+     - stated
+     - Send the tile's CDF_DUMP before requesting the load (requests table).
+     - not tested
+   * - V8
+     - The two documents list different opening words.
+     - low
+     - stated
+     - One list, by format; ignored words open nothing.
+     - +test=slices
+   * - V9
+     - Nothing says that a core reset closes an open slice.
+     - low
+     - stated
+     - Reset table: a core reset closes every slice and tile.
+     - +test=resets (``active_reset``: loads after core resets)
+   * - V10
+     - The reload after a core reset inside a ring reset is not stated.
+     - medium
+     - stated
+     - Reset table row ``rst_n`` during ``ring_rst_n``: a load kept through
+       the ring reset is taken, else the load waits for the ring reset and
+       takes the reset CONFIG. The 32-edge bound is stated for a reset that
+       meets no ring reset and no load.
+     - not tested
+   * - V11
+     - "Both together" with a short core reset: the ring may not see both.
+     - medium
+     - stated
+     - The resets count as together when both are asserted at one
+       ``ring_clk`` edge; the ring-side copy of ``rst_n`` is asserted at once,
+       so a LOAD written just before is cleared.
+     - +test=resets (both resets together)
+   * - V12
+     - A core reset during a handshake: the lanes restart with the load's
+       staged value or with the current CONFIG, depending on when the
+       acknowledge is seen.
+     - medium
+     - stated
+     - Reset table: the core takes either value. The race is stated rather
+       than removed in this release.
+     - not tested in every handshake phase
+   * - V13
+     - A core reset late in a handshake delays the reload past the 32-edge
+       bound.
+     - low
+     - stated
+     - The bound is stated for a reset that meets no load in progress.
+     - +test=resets (``active_reset``, at most 30 edges seen)
+   * - V14
+     - A LOAD queued behind an earlier one is "in progress" and "cleared";
+       which CONFIG a load kept through a ring reset takes.
+     - low
+     - stated
+     - A kept load takes CONFIG as it was before the reset's first edge; a
+       queued LOAD is cleared.
+     - +test=resets (``ring_reset_load``)
+   * - V15
+     - A SYM accepted on the count while ``pk_room`` falls is not dispatched,
+       and misses the five-cycle limit.
+     - high
+     - holds
+     - The coder's ready sees room through a register, one edge later than
+       the lane's ``stop``, so a word accepted on the count is dispatched on
+       the next edge. The assertion that every AV1 word is dispatched by E0+1
+       runs in every bench run.
+     - +test=av1 (``latency_av1`` with case ``latency_av1_room``, where room
+       falls inside a RAW)
+   * - V16
+     - The acceptance edge of a SYM depends on the AV1 clock gate.
+     - low
+     - holds
+     - The specification gives two cycles a SYM and two a RAW bit as the
+       rate; the bench checks no word later than that.
+     - +test=av1 (``latency_av1``)
+   * - V17
+     - A save into a lane that stops between groups would hold a later
+       accepted word past five cycles.
+     - medium
+     - holds
+     - The binarizer stops between groups only when no later word waits. The
+       specification now says so.
+     - +test=wavefront
+   * - V18
+     - Zero-range tests cannot flag every one-group TU and EGK word.
+     - low
+     - holds
+     - The one-group decode holds exact cases for them.
+     - ``tests/single_group/single_group.sh``: 615,382 words, no mismatch
+   * - V19
+     - A word whose value is outside its kind's range can break the latency
+       of the word after it.
+     - low
+     - stated
+     - The specification now says that the latency of the words after such a
+       word is not guaranteed.
+     - not tested

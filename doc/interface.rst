@@ -70,26 +70,35 @@ through a two-flop synchronizer in its own clock domain. A reset must last at
 least four cycles of its clock. At power-on both resets must be asserted
 together for at least four cycles of the slower clock.
 
-============================  ===================================================================
-Event                         Effect
-============================  ===================================================================
-``rst_n`` alone               Every lane is flushed: commands in flight, coder state and packer
-                              contents are discarded and no partial word is sent. ``se_ready``
-                              and ``bs_valid`` are low during the reset. The ring registers keep
-                              their values. After the reset the core loads the ring's current
-                              configuration again through the configuration handshake, and
-                              ``se_ready`` stays low until that load is complete.
-``ring_rst_n`` alone          The ring registers return to their reset values, ``ring_in_ready``
-                              and ``ring_out_valid`` are low, and bytes inside the node are
-                              discarded. The lanes keep running on their active configuration.
-                              If a configuration load is in progress, the staged configuration
-                              and the request are kept until the load has finished, and are then
-                              reset. A load is in progress from the ring edge that takes the last
-                              byte of its CONTROL write. A LOAD written while an earlier load is
-                              still in its handshake is cleared.
-both together                 Everything above. The staged configuration and the request are
-                              cleared at once, so the lanes start with the default configuration.
-============================  ===================================================================
+==================================  ===================================================================
+Event                               Effect
+==================================  ===================================================================
+``rst_n`` alone                     Every lane is flushed: commands in flight, coder state and packer
+                                    contents are discarded and no partial word is sent, and every
+                                    open slice or tile is closed. ``se_ready`` and ``bs_valid`` are
+                                    low during the reset. The ring registers keep their values, and
+                                    ACTIVE reads 0. After the reset the core loads the ring's current
+                                    CONFIG again through the configuration handshake, and
+                                    ``se_ready`` stays low until that load is complete. If the reset
+                                    meets a load in progress, the core takes either that load's
+                                    staged value or the current CONFIG.
+``ring_rst_n`` alone                The ring registers return to their reset values, ``ring_in_ready``
+                                    and ``ring_out_valid`` are low, and bytes inside the node are
+                                    discarded. The lanes keep running on their active configuration.
+                                    If a configuration load is in progress, the staged configuration
+                                    and the request are kept until the load has finished, and are then
+                                    reset. A load is in progress from the ring edge that takes the last
+                                    byte of its CONTROL write, and takes CONFIG as it was before the
+                                    reset's first edge. A LOAD written while an earlier load is still
+                                    in its handshake is cleared. ACTIVE is not affected.
+``rst_n`` during ``ring_rst_n``     The core takes a load kept through the ring reset if there is one.
+                                    Otherwise its load waits for the ring reset to end and takes the
+                                    reset CONFIG (H.264).
+both together                       Everything above. The staged configuration and the request are
+                                    cleared at once, so the lanes start with the default configuration.
+                                    The resets count as together when both are asserted at one rising
+                                    edge of ``ring_clk``.
+==================================  ===================================================================
 
 A reset acts on the first rising edge of its clock at which it is asserted.
 From that edge on, the ports behind it are not ready and not valid, and a
@@ -103,8 +112,9 @@ requested from the ring side, within three ``ring_clk`` cycles of the first
 ``clk`` edge at which ``rst_n`` is low. It ends on the third ``clk`` edge
 after the request rises, or on the third after ``rst_n`` rises if that is
 later, and ``se_ready`` rises within four edges of it. After a core reset of
-four to ten ``clk`` cycles at 900 MHz and 100 MHz, the first word can
-therefore be taken up to 32 edges after ``rst_n`` rises.
+four to ten ``clk`` cycles at 900 MHz and 100 MHz that meets no load in
+progress and no ring reset, the first word can therefore be taken up to 32
+edges after ``rst_n`` rises.
 
 The context and CDF memories are not cleared by any reset. Their contents are
 undefined after power-on and after the AV1 domain has been powered down, and
@@ -178,7 +188,8 @@ kind          Binarization            Bin string
 ============  ======================  =============================================================
 
 Kind 7 is reserved: the word is accepted and ignored. A value outside the
-range that a kind allows gives an undefined bin string.
+range that a kind allows gives an undefined bin string, and the latency of the
+words after it is not guaranteed.
 
 The tables of kind TAB are the bin strings of H.264:
 
@@ -478,7 +489,7 @@ the flag. A restore waits until its own flag is set, copies, and clears the
 flag. Each save must therefore be paired with exactly one restore in the target
 lane. Both lanes stop taking commands while a save copies. The target lane
 also stops between the groups of a word that it has begun, until the copy
-ends. A save writes entries 512 to 1023 of the target lane even where H.264
+ends, unless a later word has been accepted behind it. A save writes entries 512 to 1023 of the target lane even where H.264
 uses them as contexts. A save or restore
 takes about 70 cycles.
 
@@ -496,8 +507,14 @@ CDF_LOAD and SYM on one word               Command order: a SYM sees every load 
 CTX_LOAD and SE on one entry               Command order.
 CTX_SAVE and coding in the target lane     The target lane stops taking commands, and
                                            stops between the groups of a word that it
-                                           has begun, until the copy ends.
+                                           has begun when no later word waits, until
+                                           the copy ends.
 CTX_REST and the save that feeds it        The restore waits for the save (full flag).
+Configuration load and the next slice      The order is free: a word offered after a
+                                           closing TERM can be taken before the load. Offer
+                                           no word from the closing TERM until CONTROL bit
+                                           0 reads 0, and send a tile's CDF_DUMP before you
+                                           request the load.
 Ring write and configuration load          The load takes CONFIG as it was when the
                                            request went to the core, one ``ring_clk``
                                            cycle after the write of CONTROL bit 0, or
@@ -529,7 +546,8 @@ Address  Register    Access  Reset   Fields
 0x03     STATUS      RO/W1C  0x0000  ``[0]`` load pending, ``[1]`` core configured,
                                      ``[2]`` every lane idle, ``[3]`` AV1 command held while
                                      isolated (sticky, write 1 to clear), ``[4]`` AV1 isolated
-0x04     ACTIVE      RO              ``[1:0]`` format that the lanes use
+0x04     ACTIVE      RO      0x0000  ``[1:0]`` format that the lanes use; 0 after a core
+                                     reset, not changed by a ring reset
 =======  ==========  ======  ======  ===========================================================
 
 Unknown addresses read 0 and ignore writes. STATUS bits 1, 2 and 4 are
@@ -541,9 +559,12 @@ never shows a format that the lanes did not have.
 
 A configuration load is a four-phase handshake between the ring and the core.
 The core takes the staged CONFIG only while every lane is idle and no slice
-or tile is open, so a format changes only between slices and tiles. A slice
-or tile opens when a lane takes a word that codes (SE, RAW, TERM of 0, SYM)
-and closes when it takes the TERM that ends it, so a load waits for that TERM.
+or tile is open, so a format changes only after a TERM of 1 (the end of a
+slice, substream or tile) in every lane. A slice opens when a lane in H.264,
+HEVC or AVS2 takes an SE, RAW or TERM of 0, and closes when it takes a TERM of
+1. A tile opens when a lane in AV1 takes a SYM or RAW, and closes when it
+takes any TERM. A load therefore waits for those TERMs. Words that the active
+format ignores open nothing, and a core reset closes every slice and tile.
 Once every lane is idle with a request waiting and no slice or tile open, ``se_ready`` is low for at least one cycle, and the load is taken at
 the end of that cycle if the lanes are still idle. No word is therefore taken
 at the edge of a load or at the edge before it. After a core reset the core

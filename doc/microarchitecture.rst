@@ -276,6 +276,9 @@ Reset synchronizers
 The two reset ports are synchronized by the kit's flip-flops with
 asynchronous set and reset (DFFASRHQNx1), the first stage cleared and the
 second set by the port, so that the synchronized reset is asserted at once and
-released two edges after the port. They are the only flip-flops without a scan
+released two edges after the port. ``rst_n`` has a second such synchronizer
+on ``ring_clk`` (``core_rst_ring_n``), so that the ring sees even the shortest
+core reset for at least two ``ring_clk`` edges. It clears ACTIVE, and with
+``ring_rst_n`` it tells the ring that both resets are asserted together. They are the only flip-flops without a scan
 twin, and in ``test_mode`` the port drives the synchronized reset directly.
 ``pwr_av1_iso`` is synchronized by ec_sync.

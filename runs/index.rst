@@ -470,7 +470,7 @@ figures propagated clocks, and global-route figures the router's estimate.
      - see record
      - `Run 26 <r26_clean_signoff.rst>`__
    * - 27
-     - this commit
+     - e23cb9c
      - ECO 1 (bin counts) on run 26's database: routed in three passes; the routing step left held nets without wires, fixed, to be run again
      - not judged
      - 0

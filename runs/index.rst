@@ -479,3 +479,13 @@ figures propagated clocks, and global-route figures the router's estimate.
      - not judged
      - see record
      - `Run 27 <r27_eco1.rst>`__
+   * - 28
+     - 471a16f
+     - the repaired RTL from an empty work folder; tree stage (tap fix 75fe080), then the route stage's repair stopped in the router (GRT-0183)
+     - -51.8 (tree stage)
+     -
+     - 25.0 (tree stage)
+     - 0
+     - not run
+     -
+     - `Run 28 <r28_repairs.rst>`__

@@ -9,38 +9,75 @@ one symbol every two cycles. It is built flat in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts. The AV1 coders and their CDF memories sit on a switched
 rail, VDD_AV1, behind clamps on the always-on rail VDD.
 
-## Release 1.2 in progress: ECO 1, the bin counts
+## This commit: RTL repairs, not yet laid out
 
-Release 1.1 below is the signed-off release of this commit. Release 1.2 is
-not declared: its ECO is built but not signed off.
+This commit repairs six faults of release 1.1's RTL, each with a test that
+failed before the repair and passes after it, and states the specification's
+open points. The repaired RTL passes the function checks, but it has no
+routed database: run 28 (`runs/r28_repairs.rst`) stopped in the route stage.
+The signed-off layout is still release 1.1 (tag `v1.1`, described below),
+which is built from release 1.1's RTL and not from this commit's. Release 1.2
+is not declared.
 
-ECO 1 adds a count of coded bins to each lane, which the stream writer reads
-through the ring to append the `cabac_zero_word` that H.264 and HEVC require
-(`doc/integration.rst`, "Counting bins for the zero words"). It is built as a
-functional ECO on release 1.1's final database: `make eco1-src` applies
-`eco/eco1.patch` to a copy of the sources (RTL, model, bench and the
-specification), and `make eco1` adds the ECO's cells and routes only the
-changed nets (`doc/plan.rst`, "Bin counts (ECO 1)"). Its sign-off
-configuration is `signoff/bobbio_ec_eco1.toml`.
+| Item | Limit | Repaired RTL (this commit) | State |
+|---|---|---|---|
+| Bench (`make test`) | every run passes; 2.7 Gbin/s, 1.35 Gsymbol/s | 12 of 12 runs; 2.7, 1.35 | met |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.87% lines, 99.27% branches; 27 of 30 and 20 of 20 | met |
+| One-group decode against the model (`tests/single_group/single_group.sh`) | no mismatch | 615,382 words, none | met |
+| ACTIVE with a late synchronizer (`tests/crossing/active_late.sh`) | only the format before, 0, or the format after | pass, 36 late edges | met |
+| Four-state reset test (`scripts/reset_xcheck.sh`) | no control output unknown after reset, on the final netlist | RTL pass; synthesized netlist pass (0 of 400 unknown); final netlist not run | miss: no final netlist |
+| Layout, timing, sign-off (`signoff run --release`) | SIGNOFF PASS | not routed: run 28 stopped in the route stage | miss |
+| Design review of the repairs | findings fixed or stated | 19 findings: 7 hold as built, 12 stated in the specification (`doc/design_review.rst`) | met |
 
-| Item | State | Run |
-|---|---|---|
-| `make signoff` of `v1.1` from a clean checkout in an empty work folder | every step passes, SIGNOFF PASS; figures equal to run 25's | run 26 (`291cab2`) |
-| `signoff run signoff/bobbio_ec.toml --release` on run 26's database | SIGNOFF PASS, 29 passed | run 26 |
-| Design review of the change | 12 findings, fixed or stated (`doc/design_review.rst`, "ECO 1") | |
-| Changed copy: bench, all 12 runs | pass | this commit |
-| ECO logic against the changed RTL: equiv, crossings, structure | pass on the placed ECO database | run 27 trial |
-| `frozen` (placement, pins, pin order, outline, clock tree with the new sinks excepted) | pass on run 27's first final database | run 27 |
-| ECO database: timing, electrical, routing and the rest | open: run 27's final database lost wires in the routing step; fixed in the scripts, `make eco1` not yet run again | run 27 (`runs/r27_eco1.rst`) |
+Both misses stand in `signoff/pending`. Run 28 at `471a16f` passed synthesis,
+floorplan and placement. Its tree stage first stopped on a region tap placed
+over a tap cell, which `flow/cts.tcl` now avoids (`75fe080`). The second
+attempt inserted 2,598 hold buffers, against 28 in release 1.1's run 25, and
+read -51.8 ps of setup on placement parasitics. The route stage's slew repair
+then stopped in the router (`GRT-0183`, heap underflow on a net that the
+repair had made). The larger clock skew between scan neighbours is the next
+thing to find; no detailed routing, final database, hand-off view or sign-off
+run exists for the repaired RTL.
 
-Not signed off: release 1.2 (`make signoff` has not run with the ECO to its
-end, and `signoff run signoff/bobbio_ec_eco1.toml --release` has not run on
-a correct ECO database). Release 1.1 is rebuilt unchanged by `make`, since the
-ECO changes none of its inputs.
+### What changed
 
-## Release 1.1
+* A word that follows an Exp-Golomb-type word no longer waits longer than the
+  specification states. The input stage's one-group decode takes every
+  one-group bypass UEGK word, and the decode register gives the latency rule
+  the exact group count of an Exp-Golomb word (bench test `latency_bins` in
+  the `stress` run).
+* AV1 RAW holds a lane two cycles a bit: the input stage counts down the
+  coder's cycles from each SYM or RAW dispatch (test `latency_av1` in the
+  `av1` run; 80 of 100 pairs were late before).
+* An adapting SYM writes the counter lane back with bits 15 to 6 at 0 (test
+  `cdf_counter` in the `av1` run).
+* A LOAD written on the ring edge before a ring reset starts its handshake on
+  the reset's first edge, so the load completes (test `ring_reset_load` in the
+  `resets` run).
+* ACTIVE is a ring-side register that takes the staged format on the
+  synchronized acknowledge, so the core's two format bits no longer cross and
+  ACTIVE never shows a mix of two formats (test `active_reset` in the
+  `resets` run, and `tests/crossing/active_late.sh`; on release 1.1's RTL,
+  with the format synchronizer late, ACTIVE read 1 and 2 around a core reset
+  in AV1).
+* A configuration load waits while any slice or tile is open (test
+  `load_slice` in the `slices` run).
+* The packer resets `head_count`: its unknown value made the four-state reset
+  test fail on the synthesized netlist through a gate and its inverse (366 of
+  400 checks unknown). The reset test has a netlist mode, which `make signoff`
+  runs on the final netlist.
+* The specification closes two false statements and the gaps that the design
+  review found: a save's stop between groups, the value that a load takes,
+  the clock range, reset timing and its outcomes, bitstream timing, context
+  numbers, the ring's reserved bits, and a load against the next slice.
 
-This commit declares release 1.1 of bobbio-ec: the RTL of `071ca50`, unchanged
+ECO 1, the bin counts, is not part of this design. Its patch and scripts are
+kept in `eco/`, outside the build and CI, and run at commit `e23cb9c`
+(`eco/README.md`) on release 1.1's database.
+
+## Release 1.1 (tag `v1.1`, the signed-off layout)
+
+Release 1.1 of bobbio-ec is the RTL of `071ca50`, unchanged
 since release 1.0, built by the flow of `8aed523` in run 25
 (`runs/r25_full_pass.rst`). Release 1.1 is a clock-tree and power release: the
 function, the benches and the workloads of release 1.0 stay as they were. On
@@ -82,7 +119,8 @@ estimates, so they are estimates.
 | Routing, DRC, LVS | no overflow, no marker, clean | pass; 723,638 um of wire | pass; 716,304 um of wire | met |
 | Function: bench, coverage, mutants | 2.7 Gbin/s, 1.35 Gsymbol/s; 90%; 26 of 30 and 14 of 20 | 2.7, 1.35; 99.864 / 99.225%; 27/30, 20/20 | 2.7, 1.35; 99.864 / 99.225%; 27/30, 20/20 | met |
 | Gate-level simulation, equivalence, registers as in the RTL | pass | 24 of 24; pass; pass | 24 of 24; pass; pass | met |
-| Four-state reset and clamp tests, scan flush, UPF check | pass on the final netlist | pass; 7 of 7 chains; pass | pass; 7 of 7 chains; pass | met |
+| Four-state reset test | pass on the final netlist | on the RTL only: pass; not run on a netlist | on the RTL only: pass; not run on a netlist (its synthesized netlist gives 366 of 400 checks unknown, from the packer's unreset `head_count`) | miss |
+| Four-state clamp test on the final netlist, scan flush, UPF check | pass | pass; 7 of 7 chains; pass | pass; 7 of 7 chains; pass | met |
 | Always-on crossings over the fence | routed, no repeater inside, slew and setup met | 99 of 99, worst +44.0 ps | 99 of 99, worst +21.9 ps | met |
 | Hand-off views read back | at the slow, typical and fast corners | pass | pass | met |
 | Die area | at most 51,700 um2 | 51,669.2 um2 | 51,669.2 um2 | met |
@@ -163,21 +201,24 @@ Not applicable or not run, as the sign-off states:
 * `pwr_av1_iso`, `rst_n` and `ring_rst_n` are timed by `set_max_delay`
   alone, with no port budget.
 
-Not run in this release: `make signoff` from an empty work folder. Run 25
-resumed from run 23's synthesis, floorplan and placement, whose inputs are
-unchanged by content, and rebuilt the tree stage and everything after it.
+Run 25 resumed from run 23's synthesis, floorplan and placement, whose
+inputs are unchanged by content. Run 26 ran `make signoff` on a clean checkout
+of `v1.1` in an empty work folder: every step passed, the sign-off gave
+SIGNOFF PASS, and every figure equalled run 25's (`runs/r26_clean_signoff.rst`).
+Release 1.1's four-state reset test ran on the RTL only, and its
+`make signoff` has no netlist step for it.
 No RTL clock gate was added: the clock network's power fell below the goal
 without one, so the registers that keep their value on most cycles of the
 AV1 full load stay on their gates' clocks as in release 1.0.
 
-### Rebuilding release 1.0
+### Rebuilding release 1.1 or 1.0
 
-    git checkout v1.0
+    git checkout v1.1        # or v1.0
     make signoff
     signoff run signoff/bobbio_ec.toml --release --out build/signoff/release -D work=build/flow/eco
 
-Release 1.0's records are `runs/r23_full_pass.rst` and `runs/signoff.csv` as
-tagged. Use a work folder of its own (`build` is a link), since
+The records are `runs/r25_full_pass.rst` (release 1.1), `runs/r23_full_pass.rst`
+(release 1.0) and `runs/signoff.csv` as tagged. Use a work folder of its own (`build` is a link), since
 the flow redoes a stage whenever its inputs' content differs from the one
 that built it.
 
@@ -198,7 +239,7 @@ lanes.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds simulation models of the two memory macros |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model and the generator of the bench cases |
-| `tests/` | model tests, generated cases (`tests/cases/`), four-state tests |
+| `tests/` | model tests, generated cases (`tests/cases/`), four-state tests, the one-group decode check (`tests/single_group/`), the late-synchronizer test (`tests/crossing/`) |
 | `constraints/` | SDC for the modes func and scan |
 | `upf/` | power intent |
 | `flow/` | ORFS configuration and the floorplan, grid, scan, clock and repair hooks |
@@ -206,6 +247,7 @@ lanes.
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, plan, design review and integration notes |
 | `runs/` | run table and run records |
+| `eco/` | ECO 1's patch and scripts, outside the build (`eco/README.md`) |
 
 ## Tools
 
@@ -218,9 +260,7 @@ with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants`, then the same for ECO 1's changed copy (`make eco1-test`) |
-| `make eco1-src` | applies `eco/eco1.patch` to a copy of the sources in `build/eco1/src` and writes the bench's expected counts from the changed model |
-| `make eco1` | ECO 1 on release 1.1's final database, into `build/eco1/flow` |
+| `make test` | the test command: the one-group decode against the model, `signoff run signoff/bobbio_ec.toml --only lock,design,bench,coverage,mutants`, then the ACTIVE test with a late synchronizer (`make active-late`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make ci-place` | the flow through global placement, with the floorplan check and the early sign-off |
 | `make model-test` | the reference model's own tests |
@@ -231,7 +271,7 @@ with pytest.
 | `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode and the UPF into `build/flow/handoff` |
 | `make handoff-check` | reads the hand-off LEF and Liberty back in a fresh OpenROAD session, one corner at a time, and times the block at a top |
 | `make signoff` | the flow from a clean checkout, the ECO, the hand-off views, the full `signoff run` and every own script, with a summary |
-| `make clock-report`, `make check-routed`, `make check-upf`, `make crossing-report`, `make slvt-share`, `make scan-flush`, `make idle-power` | the project's own checks of the final database and netlist |
+| `make clock-report`, `make check-routed`, `make check-upf`, `make crossing-report`, `make slvt-share`, `make scan-flush`, `make idle-power`, `make reset-xcheck-netlist` | the project's own checks of the final database and netlist |
 
 The flow's work folder is `build/flow`, and each stage is redone only when
 the content of its inputs changes, so `make signoff` resumes from the stages
@@ -255,7 +295,9 @@ to placement and ran the rest:
 
 `make signoff` from a clean checkout therefore takes about 3 h 15 min,
 inside one working session of six hours; after a stop it resumes from the
-saved stages. `signoff run --release` takes about 16 minutes more. The
+saved stages. Run 28 on the repaired RTL took 3 min for synthesis, 36 min
+from the floorplan through placement, 13 min for the tree stage and 27 min
+for global routing up to the router's stop. `signoff run --release` takes about 16 minutes more. The
 project's own checks are described in `doc/checks.rst`.
 `.ci/run` is the continuous-integration script; it installs pytest and runs
 the model tests, `make test` (which includes coverage) and the two four-state
@@ -264,20 +306,16 @@ routability-driven passes (`QUICK_PLACE=1`), which change none of its checks.
 
 ## Status
 
-Signed off on run 25 (release 1.1): `signoff run --release` gives SIGNOFF
-PASS, with every sign-off check passed or not applicable, and `make signoff`
+The repaired RTL of this commit is not laid out (see the first section); its
+two misses stand in `signoff/pending`. Release 1.1 is signed off on run 25:
+`signoff run --release` gives SIGNOFF PASS, with every sign-off check passed or not applicable, and `make signoff`
 passes every step. Closed with it: setup and hold at every corner in both
 modes, electrical, the sign-off clocks check, routing, DRC, LVS, the
 registers and equivalence against the RTL, gate-level simulation, IR drop,
 power and both power goals, the function checks, and every project check:
 power intent, crossings, four-state tests, scan, SLVT, idle power, hand-off
 views and the clock report (skew 44.2 ps, insertion 331.2 ps at SS), which
-was open in release 1.0.
-
-Open: nothing in `signoff/pending`. Run 24, the first full pass of the new
-tree, is recorded in `runs/r24_full_pass.rst`: its sign-off `clocks` check
-failed on the enable flops' port-register skew and on the clock-pin slew
-behind the balance buffers, and run 25 carries the two fixes.
+was open in release 1.0. Its four-state reset test ran on the RTL only.
 
 Every figure that involves memory timing or memory power rests on the
 kit's typical-only memory views or on fixed estimates, so it is an estimate.
@@ -287,9 +325,12 @@ kit's typical-only memory views or on fixed estimates, so it is an estimate.
 The RTL was frozen at its content of commit `d5cd6ed`. It changed once since,
 in commit `071ca50`, for the timing reason in run 15's record: the word on the
 port no longer passes through the lanes' wake and idle logic, and the ring
-holds `se_ready` low for a cycle before it takes a configuration load. Coverage
-stays at 99.9% of lines and 99.2% of branches. A later RTL change needs a
-reason from a report, a review or a failing test. The outline that the 53%
+holds `se_ready` low for a cycle before it takes a configuration load. It
+changed again in this commit for six faults, each with a test that failed
+before the change, and for the packer's `head_count` reset, which the
+four-state reset test on the synthesized netlist asked for. Coverage is
+99.87% of lines and 99.27% of branches. A later RTL change needs a reason from
+a report, a review or a failing test. The outline that the 53%
 starting utilization gave is fixed with it: a die of 277.344 x 186.300 um
 (51,669 um2), a core of 273.024 x 181.980 um (49,685 um2), and 58.7%
 utilization with the macros after routing in run 5.

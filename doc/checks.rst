@@ -523,6 +523,11 @@ lanes' wake and idle logic, the mutants check catches 27 of 30 and 20 of 20,
 and coverage is 99.9% of lines and 99.2% of branches. The draw now holds survivor 8 beside 4 and 15, since the
 text of the lanes' wake expression changed. The clamp test catches 8 and 15.
 
+With the repaired RTL of commit ``471a16f`` the check again catches 27 of 30
+and 20 of 20, and coverage is 99.87% of lines and 99.27% of branches. The
+survivors are the same three mutants, with ``bac_enable[2]`` stuck at 1 now
+drawn as number 16.
+
 Crossings over the AV1 fence
 ----------------------------
 

@@ -76,25 +76,17 @@ else
 
   # Write the start values of the flip-flops and memories and, for a flat
   # netlist, the domain boundary
-  python3 - "$work" "${cell_files[@]}" >"$work/prepare.log" 2>&1 <<'EOF'
+  SCRIPTS_DIR="$root/scripts" python3 - "$work" "${cell_files[@]}" >"$work/prepare.log" 2>&1 <<'EOF'
+import os
 import random
 import re
 import sys
 
-work, model_paths = sys.argv[1], sys.argv[2:]
+sys.path.insert(0, os.environ["SCRIPTS_DIR"])
+from cell_outputs import model_outputs
 
-# Output pins of the cell models and of the memories
-outputs = {"fakeram7_256x256": {"rd_out"}, "fakeregfile_128x64": {"rdata_out"}}
-for path in model_paths:
-    module = None
-    for line in open(path):
-        found = re.match(r"\s*module\s+(\w+)", line)
-        if found:
-            module = found.group(1)
-            outputs[module] = set()
-        found = re.match(r"\s*output\s+(?:reg\s+|wire\s+)?(.*);", line)
-        if found and module:
-            outputs[module].update(pin.strip() for pin in found.group(1).split(","))
+work, model_paths = sys.argv[1], sys.argv[2:]
+outputs = model_outputs(model_paths)
 
 # Modules, and in each its instances with their connections. A name keeps
 # its escape, so that it can be written back as a reference.

@@ -83,24 +83,16 @@ else
   # List the flip-flops and memories for the start check, and give the
   # physical-only cells that empty.v lacks an empty module
   echo "reset_xcheck: listing flip-flops and memories"
-  python3 - "$work" "$cell_dir/empty.v" "${cell_files[@]}" >"$work/prepare.log" 2>&1 <<'EOF'
+  SCRIPTS_DIR="$root/scripts" python3 - "$work" "$cell_dir/empty.v" "${cell_files[@]}" >"$work/prepare.log" 2>&1 <<'EOF'
+import os
 import re
 import sys
 
-work, empty, model_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+sys.path.insert(0, os.environ["SCRIPTS_DIR"])
+from cell_outputs import model_outputs
 
-# Output pins of the cell models and the memories
-outputs = {"fakeram7_256x256": {"rd_out"}, "fakeregfile_128x64": {"rdata_out"}}
-for path in model_paths + [empty]:
-    module = None
-    for line in open(path):
-        found = re.match(r"\s*module\s+(\w+)", line)
-        if found:
-            module = found.group(1)
-            outputs[module] = set()
-        found = re.match(r"\s*output\s+(?:reg\s+|wire\s+)?(.*);", line)
-        if found and module:
-            outputs[module].update(pin.strip() for pin in found.group(1).split(","))
+work, empty, model_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+outputs = model_outputs(model_paths + [empty])
 
 # Modules and their instances. A name keeps its escape, so that it can be
 # written back as a reference.

@@ -1869,12 +1869,34 @@ module bobbio_ec_tb;
   // long enough for its AV1 clock gate to close. Each SYM or RAW must let the
   // next word of its group in within its own cycles: two for a SYM and two
   // for each bit of a RAW.
+  // End of the group of lane 0's commands that starts after index first
+  function automatic int group_end(input int first);
+    int last;
+    last = first + 1;
+    while (last < command_count[0] && !command_mem[0][last][40])
+      last++;
+    return last;
+  endfunction
+
+  // Let lane 0 take its commands up to index upto
+  task automatic take_group(input int upto);
+    int waited;
+    int taken;
+    limit[0] = upto;
+    waited = 0;
+    while (sent_count[0] < upto) begin
+      taken = sent_count[0];
+      step(1);
+      waited = (sent_count[0] == taken) ? waited + 1 : 0;
+      if (waited > 400)
+        abort($sformatf("lane 0 took %0d of %0d commands and then none for 400 cycles", sent_count[0], upto));
+    end
+  endtask
+
   task automatic test_latency_av1();
     int          baseline;
     int          next;
     int          hold;
-    int          taken;
-    int          waited;
     int          span;
     int          apart;
     int          pairs;
@@ -1896,18 +1918,8 @@ module bobbio_ec_tb;
 
     // release one group at a time
     while (next < command_count[0]) begin
-      next++;
-      while (next < command_count[0] && !command_mem[0][next][40])
-        next++;
-      limit[0] = next;
-      waited = 0;
-      while (sent_count[0] < next) begin
-        taken = sent_count[0];
-        step(1);
-        waited = (sent_count[0] == taken) ? waited + 1 : 0;
-        if (waited > 400)
-          abort($sformatf("lane 0 took %0d of %0d commands and then none for 400 cycles", sent_count[0], next));
-      end
+      next = group_end(next);
+      take_group(next);
       step(LATENCY_IDLE);
     end
     wait_lanes(4000);
@@ -1948,21 +1960,12 @@ module bobbio_ec_tb;
     drive_on = '1;
     note($sformatf("case latency_av1_room running, bs_ready held low for %0d edges and more", hold));
     while (next < command_count[0]) begin
-      next++;
-      while (next < command_count[0] && !command_mem[0][next][40])
-        next++;
+      next = group_end(next);
       ready_hold[0] = 1'b1;
       limit[0] = next;
       step(hold);
       ready_hold[0] = 1'b0;
-      waited = 0;
-      while (sent_count[0] < next) begin
-        taken = sent_count[0];
-        step(1);
-        waited = (sent_count[0] == taken) ? waited + 1 : 0;
-        if (waited > 400)
-          abort($sformatf("lane 0 took %0d of %0d commands and then none for 400 cycles", sent_count[0], next));
-      end
+      take_group(next);
       step(LATENCY_IDLE);
       hold += ROOM_STEP;
     end

@@ -830,8 +830,9 @@ module bobbio_ec_tb;
     rst_n = 1'b0;
   endtask
 
-  // Pulse the ring reset for six ring cycles and read ID in the first ring cycle after it
-  task automatic pulse_ring_reset(input logic open_ring_out = 1'b0);
+  // Pulse the ring reset for some ring cycles, six unless told, and read ID in the first ring
+  // cycle after it
+  task automatic pulse_ring_reset(input logic open_ring_out = 1'b0, input int cycles = 6);
     logic [7:0] header;
     logic [7:0] address;
     logic [7:0] low;
@@ -841,7 +842,7 @@ module bobbio_ec_tb;
     ring_rst_n = 1'b0;
     if (open_ring_out)
       u_ring.set_ready_mode(0);
-    repeat (6)
+    repeat (cycles)
       @(posedge ring_clk);
     #(3.3ns);
     ring_rst_n = 1'b1;
@@ -1681,26 +1682,13 @@ module bobbio_ec_tb;
   // The reset is held over five ring edges, and ID is read in the first
   // ring cycle after it.
   task automatic reset_behind_load(input int late);
-    int         taken;
-    logic [7:0] header;
-    logic [7:0] address;
-    logic [7:0] low;
-    logic [7:0] high;
+    int taken;
     taken = u_ring.accepted_bytes + 4;
     u_ring.send_packet(8'h80, REG_CONTROL, 8'h01, 8'h00);
     wait (u_ring.accepted_bytes == taken);
-    repeat (late)
+    repeat (late - 1)
       @(negedge ring_clk);
-    #(1.7ns);
-    ring_rst_n = 1'b0;
-    repeat (5)
-      @(posedge ring_clk);
-    #(3.3ns);
-    ring_rst_n = 1'b1;
-    u_ring.send_packet(8'h00, REG_ID, 8'h00, 8'h00);
-    u_ring.receive_packet(header, address, low, high);
-    if ({header, address, high, low} !== {8'h40, REG_ID, ID_VALUE})
-      error($sformatf("first read after the ring reset returned %h %h %h %h", header, address, low, high));
+    pulse_ring_reset(1'b0, 5);
     note($sformatf("ring reset acted at ring edge %0d after the LOAD write", late));
   endtask
 

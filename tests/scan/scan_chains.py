@@ -7,8 +7,10 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from cell_outputs import model_outputs
+
 CHAINS = 7
-MACRO_OUTPUTS = {"fakeram7_256x256": {"rd_out"}, "fakeregfile_128x64": {"rdata_out"}}
 NAME = r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?"
 
 
@@ -17,18 +19,7 @@ def plain(name):
 
 
 def cell_outputs(model_dir):
-    outputs = dict(MACRO_OUTPUTS)
-    for path in glob.glob(os.path.join(model_dir, "*.v")):
-        module = None
-        for line in open(path):
-            found = re.match(r"\s*module\s+(\w+)", line)
-            if found:
-                module = found.group(1)
-                outputs[module] = set()
-            found = re.match(r"\s*output\s+(?:reg\s+|wire\s+)?(.*);", line)
-            if found and module:
-                outputs[module].update(pin.strip() for pin in found.group(1).split(","))
-    return outputs
+    return model_outputs(glob.glob(os.path.join(model_dir, "*.v")))
 
 
 def read_netlist(text):

@@ -388,6 +388,7 @@ crossing-report       ``scripts/crossing_report.tcl``: the always-on nets over t
                       the plan's structure, with their slack
 reset-xcheck          the four-state reset test on the RTL
 reset-xcheck-netlist  the four-state reset test on the final netlist
+active-late           the bench's ACTIVE test with the load acknowledge's synchronizer resolving late
 clamp-xcheck          the four-state clamp and power-return test on the RTL and the final netlist
 scan-flush            the scan shift simulation through every chain on the final netlist
 idle-power            idle against full-load standard-cell power on the final netlist

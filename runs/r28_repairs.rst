@@ -43,8 +43,23 @@ earliest leaf before balancing was at 133.9 ps against run 25's 230.3 ps. A
 fresh timing session on the tree stage's database (placement parasitics, the
 slow libraries) read setup WNS -51.8 ps, on ``se_valid[0]`` into
 ``u_av1/g_lane[0].u_coder.busy``, and hold WNS +25.0 ps. Run 25's tree stage
-had ended at +0.1 ps setup. The cause of the larger skew between neighbours
-on the scan chains was not found in this session.
+had ended at +0.1 ps setup.
+
+To tell the tool and machine from the design, release 1.1 (``v1.1``) was run
+again through the tree stage on this machine, from its synthesis at
+``NUM_CORES=12``. It gave run 25's figures exactly:
+
+.. code-block:: text
+
+   clock tree: clk_tap_south_8 drives 464 south sinks of g_lane\[0\].u_lane.clk_dp
+   clock balance: pass 1, 492 leaf nets, latest arrival 230.3 to 350.5 ps, target 350.5 ps
+   clock balance: pass 2, 492 leaf nets, latest arrival 304.0 to 349.6 ps, target 350.5 ps
+   [INFO RSZ-0032] Inserted 28 hold buffers.
+
+The tap structure is the same in both runs (21 taps; the south tap has 464
+sinks there and 461 here), so the difference lies in the repaired netlist's
+placement and in how early its earliest leaves come out of the tree builder.
+Its cause was not found in this session.
 
 Route stage
 -----------
